@@ -1,0 +1,63 @@
+# SYNTHESIS
+SYNTH_THREADS := 8
+SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
+SYNTH_FILES := tools/synth.tcl tools/tools.mk
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# $(call synthesize,top,folder,sources)
+define synthesize
+rm -rf $(2)/stages $(2)/$(1).v
+gatesyn tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(3) > $(2)/synth.log 2>&1 \
+  || { tail -20 $(2)/synth.log; exit 1; }
+grep -hE "\[(FLOW-040|FLOW-042|PROOF-001)\]" $(2)/synth.log
+cat $(2)/counts.txt
+endef
+
+# EQUIVALENCE
+# The checker refuses paths through a link and inputs in its own folder, so it
+# runs in the real folder with its inputs in in/.
+EQUIV_VERSION := $(shell eqcheck --version 2>/dev/null)
+EQUIV_WALL_S := 1800
+
+# $(call equivalence,job,folder,netlist,synthesis folder)
+define equivalence
+rm -rf $(2) && mkdir -p $(2)/in
+cp $(3) $(2)/in/netlist.v
+cp $(4)/reference.v $(4)/reference.v.boxes $(2)/in/
+cp -r $(4)/stages $(2)/in/stages
+sed -e 's#@LIB_DIR@#$(LIB_DIR)#g' -e 's#@WALL_S@#$(EQUIV_WALL_S)#g' $(1) > $(2)/job.yaml
+cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+  || { tail -5 eqcheck.log; exit 1; }
+grep -h "Verdict" $(2)/eqcheck.log
+endef
+
+# The scan chains of a placed netlist are not in the RTL, so the scan outputs
+# come off the reference and off a copy of the netlist, and the job holds
+# scan_en and test_mode low.
+DROP_SCAN_OUT := s{^(\s*module\s+\w+\s*\()([^;]*)(\);)}{my ($$head, $$ports, $$tail) = ($$1, $$2, $$3); \
+  $$ports = join(",", grep { !/^\s*scan_out\s*$$/ } split(/,/, $$ports)); "$$head$$ports$$tail"}me; \
+  s/^(\s*)output(\s+\[\d+:\d+\])?\s+scan_out;/$$1wire$$2 scan_out;/m
+
+REF_LIBS := --lib $(LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+  --lib $(LIB_DIR)/fakeram_256x128.lib --lib $(LIB_DIR)/fakeram7_256x32.lib
+
+# $(call equivalence_scan,job,folder,netlist,synthesis folder,top,sources)
+define equivalence_scan
+rm -rf $(2) && mkdir -p $(2)/in
+perl -0777 -pe '$(DROP_SCAN_OUT)' $(3) > $(2)/in/netlist.v
+gatesyn ref --top $(5) $(REF_LIBS) --remove-port scan_out -o $(2)/in/reference.v --findings $(2)/findings.txt $(6) > $(2)/reference.log 2>&1 \
+  || { tail -5 $(2)/reference.log; exit 1; }
+cp -r $(4)/stages $(2)/in/stages
+sed -e 's#@LIB_DIR@#$(LIB_DIR)#g' -e 's#@WALL_S@#$(EQUIV_WALL_S)#g' $(1) > $(2)/job.yaml
+cd $$(realpath $(2)) && eqcheck --config job.yaml > eqcheck.log 2>&1 \
+  || { tail -5 eqcheck.log; exit 1; }
+grep -h "Verdict" $(2)/eqcheck.log
+endef
+
+# LAYOUT
+PNR := laypnr -no_init -no_splash -exit
+PNR_VERSION := $(shell laypnr -version 2>/dev/null)
+
+# $(call layout_netlist,database,netlist)
+layout_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/write_netlist.tcl > $(2).log 2>&1 \
+  || { tail -5 $(2).log; exit 1; }
