@@ -54,12 +54,15 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # ASYNCHRONOUS INPUTS
 # The core reset only reaches the reset synchronizer on the free-running clock,
 # so it is bounded to one core period instead of being timed against a clock.
+# A zero input delay gives the bound a start point.
 set bound 1066.7
+set_input_delay -clock $clock 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
 # The TAP reset clears the TAP flops without tck and is released through two
 # tck flops, so it gets the same quarter period as the other TAP inputs.
+set_input_delay -clock tck 0 [get_ports trst_n]
 set_max_delay -ignore_clock_latency $tap_budget -from [get_ports trst_n]
 set_false_path -hold -from [get_ports trst_n]
 

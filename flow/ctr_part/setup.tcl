@@ -1,0 +1,41 @@
+source flow/lib/design.tcl
+source flow/lib/scan.tcl
+source flow/lib/checks.tcl
+source flow/lib/floorplan.tcl
+
+set design ctr_part
+set build_dir build/ctr_part
+set macros {fakeram_256x128}
+
+# FLOORPLAN
+set core_width 128.088                ;# 2372 sites
+set core_height 206.28                ;# 764 rows
+set core_margin 1.08
+set memory fakeram_256x128
+set memory_channel 11.0               ;# pin channel between a facing pair
+set row_halo 0.54
+set pin_layers {M4}                    ;# one layer, so mirrored copies stay on track
+set pin_span 60.0                     ;# of the east edge, from its south end
+set clock_pin_offset 3.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 5.4
+
+# SCAN
+set scan_chains 16
+set scan_max_length 300
+set scan_edge east
+set scan_excluded_clocks {}
+set scan_excluded_names {}
+
+# PLACEMENT
+set routing_layers M2-M6
+set clock_layers M4-M6
+set place_density 0.62
+
+# TIMING REPAIR
+set setup_margin 10
