@@ -26,7 +26,7 @@ package ctr_pkg;
 
   // SCAN
   localparam int SCAN_CHAINS_PART = 16;
-  localparam int SCAN_CHAINS_TOP  = 16;
+  localparam int SCAN_CHAINS_TOP  = 39;
   localparam int SCAN_CHAINS      = SCAN_CHAINS_TOP + PARTS * SCAN_CHAINS_PART;
 
   // MEMORY BIST

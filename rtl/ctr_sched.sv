@@ -132,14 +132,14 @@ module ctr_sched
     assign request_by_age = head_slot ? {request[0][b], request[1][b]} : {request[1][b], request[0][b]};
     assign grant_by_age   = head_slot ? {grant[0][b], grant[1][b]} : {grant[1][b], grant[0][b]};
 
-    assert_issue : assert property (@(posedge clk) disable iff (!rst_n)
+    assert_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       (|request_by_age) |-> (pick_valid[b] && $onehot(grant_by_age)));
 
-    assert_oldest : assert property (@(posedge clk) disable iff (!rst_n)
+    assert_oldest : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
       grant_by_age == oldest_of(request_by_age));
   end
 
-  assert_cleared : assert property (@(posedge clk) disable iff (!rst_n)
+  assert_cleared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     (|picked) |=> ((pending & $past(picked)) == '0));
 `endif
 
