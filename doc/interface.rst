@@ -117,12 +117,12 @@ Top level (``ctr_top``):
      - static; 0 in functional mode, 1 in shift mode
    * - ``scan_in``
      - in
-     - 80
+     - 103
      - clk
-     - chain inputs: 16 of the top, then 16 of each partition in order 0 to 3
+     - chain inputs: 39 of the top, then 16 of each partition in order 0 to 3
    * - ``scan_out``
      - out
-     - 80
+     - 103
      - clk
      - chain outputs, in the same order
 
@@ -279,7 +279,8 @@ A candidate's beat ``k`` (0 to 3) holds the IDs of fields ``8k`` to
 ``8k + 7``, field ``8k + i`` in ``s_axis_tdata[32i+31:32i]``.
 
 A configuration header holds the word address in ``tdata[23:0]`` and the word
-count (1 to 256) in ``tdata[47:32]``. Other header bits are ignored. Each
+count in ``tdata[47:32]``. A count of 0 or over 256 is answered with error
+code 3. Other header bits are ignored. Each
 data beat of a write holds one word in its low bits, and higher bits are
 ignored. Word ``i`` of the packet goes to address ``start + i``.
 
@@ -563,10 +564,12 @@ Order, flow control and timing
 Reset
 -----
 
-``rst_n`` is asserted asynchronously and released on any edge. Internally it
-is synchronized and stretched to at least 16 cycles, so a pulse of one cycle
-resets the whole core. While the core is in reset and for at least 16 cycles
-after ``rst_n`` rises, ``s_axis_tready`` and ``m_axis_tvalid`` are low. A core
+``rst_n`` may fall and rise at any time relative to ``clk``. It is
+synchronized by two flops and stretched to at least 16 cycles, so a pulse of
+one cycle resets the whole core. ``s_axis_tready`` and ``m_axis_tvalid`` fall
+at most 3 cycles after ``rst_n`` falls and stay low until at least 16 cycles
+after ``rst_n`` rises. A beat transferred in the cycles before the reset takes
+effect is dropped with the packet it belongs to. A core
 reset alone:
 
 - drops every packet in progress, every score in flight and any response that

@@ -1,0 +1,181 @@
+Design review
+=============
+
+The plan was reviewed twice before design work, each time by reviewers who
+had only the requirements and the plan. Each finding below was shown on a
+concrete case, and the plan and the interface specification were changed
+before the RTL was written. The last column names the testbench run or the
+flow check that covers the case. Runs are ``+test=NAME`` runs of the
+top-level testbench.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - A registered ``s_axis_tready`` behind the stopped root gate stays
+       high, so a header beat offered while the clock is stopped is taken on
+       the pins but captured by no flop, and the next beat is parsed as a
+       header.
+     - serious
+     - ``s_axis_tready`` is the skid buffer's ready AND ``awake``, an
+       ungated flop. The gate closes in two steps and the close is cancelled
+       if a beat was taken in between. ``awake`` rises one cycle after the
+       gate opens.
+     - ``idle``: ``tvalid`` rises in each cycle from one before to two after
+       the close and in the first cycle after it, every score checked
+   * - R2
+     - In most busy cycles some banks carry one slot and the rest the other.
+       A single reduction per cycle mixes two candidates' sums.
+     - serious
+     - Two reductions in each partition, one per slot, each masked by the
+       banks' ``slot`` bits.
+     - ``random``, every score compared with the model
+   * - R3
+     - An older candidate with many IDs on one bank finishes after a younger
+       one, and two candidates can finish in one cycle. One share output
+       loses a share and scores leave out of order.
+     - serious
+     - In-order retirement, one done token a cycle in candidate order. A
+       slot is refilled only after its own token.
+     - ``window`` (both slots in one cycle, younger first), ``random``
+   * - R4
+     - A slot is reused within a few cycles, before the previous candidate's
+       shares reach the top, so anything held per slot at the top is
+       overwritten.
+     - moderate
+     - In-order completion FIFO at the top (tag at the token, then the
+       linear sum, then the shares). The partition moves a slot's
+       accumulators into the share pipeline in the cycle its last data adds.
+     - ``random``, ``workload``
+   * - R5
+     - With a synchronous TAP reset, a board that holds ``tck`` still leaves
+       the memory test request at its power-up value, and the test may start
+       by itself and overwrite the tables.
+     - serious
+     - TAP flops are not scanned and use the kit's asynchronous set/reset
+       flop. ``trst_n`` asserts without ``tck`` and releases through two
+       ``tck`` flops.
+     - ``reset_tap`` with ``tck`` stopped, gate-level runs from all ones
+   * - R6
+     - A memory test during traffic collides with lookups on the
+       single-port macros, and an aborted test leaves half-zeroed tables in
+       use.
+     - serious
+     - A memory test request drains the pipeline like a configuration
+       packet. After any run ``tables_valid`` is 0 and candidates get error
+       beats until it is written again.
+     - ``bist``
+   * - R7
+     - Fail bits and ``done`` synchronized one by one can resolve a cycle
+       apart, so the TAP reads done with no fail: a false pass.
+     - moderate
+     - Only the request and ``done`` are synchronized. Fail and abort bits
+       are static while ``done`` is high and are a qualified crossing.
+     - sign-off crossings check, ``bist``
+   * - R8
+     - A one-cycle core reset while idle reaches no gated flop, and in
+       traffic the partitions leave reset two cycles after the top.
+     - moderate
+     - The synchronized reset is stretched to 16 cycles and reaches the top
+       and the partitions through equal register stages. ``s_axis_tready``
+       rises only after the partitions leave reset.
+     - ``reset_core`` (pulses of 1 and 2 cycles, idle and in traffic, a beat
+       in the first cycle after)
+   * - R9
+     - A configuration write cut short by ``tlast`` has already committed
+       its first words, so it cannot be dropped.
+     - moderate
+     - Writes commit word by word, and the error beat gives the words
+       written.
+     - ``malformed`` (read-back after the cut write)
+   * - R10
+     - A separate header beat limits lookups to 6.4 a cycle, so full load
+       never reads every bank in every cycle.
+     - moderate
+     - Kind and tag travel on ``s_axis_tuser`` with the first beat, so a
+       candidate is four beats.
+     - ``workload`` asserts a beat every cycle and a score every 4 cycles in
+       its power window
+   * - R11
+     - VDD and VSS bumps each on a 50 um grid need twice the bumps that a
+       50 um pitch allows.
+     - serious
+     - One 50 um bump array, VDD and VSS in a checkerboard, with several
+       source points under each pad.
+     - top ``ir`` check with those sources
+   * - R12
+     - The partition's drop run feeds its whole M6 straps ideally and the
+       top's stops at the partition pins, so the drop along M6 between the
+       top's M7 vias is counted by neither.
+     - moderate
+     - Fixed M7 pitch. The partition's sources are the M7/M6 crossings. The
+       limit is split 1.9% top and 0.5% partition.
+     - partition and top ``ir`` checks
+   * - R13
+     - A near-square die with a wide spine leaves cell-free gaps far wider
+       than the 12 um channel rule.
+     - minor
+     - Aspect ratio 1.0 to 1.1, spine of about 130 um used as the top's
+       placement region by data flow.
+     - floorplan check script, layout picture
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A candidate that ends early has already issued its lookups into a
+       slot's accumulators. Releasing the slot without a token corrupts the
+       next candidate, and sending one gives both a score and an error.
+     - serious
+     - Every candidate that took a slot retires with a normal done token.
+       The completion FIFO carries its error code, and one error beat
+       replaces the score in candidate order.
+     - ``malformed`` (short, long and five-beat candidates between good
+       ones)
+   * - S2
+     - A TAP reset during a memory test has no path to stop the engines, and
+       mode bits change under the running engines.
+     - serious
+     - The run request is a level that ``trst_n`` clears. Its synchronized
+       fall aborts all five engines. There are no mode bits.
+     - ``bist`` (TAP reset in mid-run with ``tck`` stopped)
+   * - S3
+     - After a core reset in mid-packet the rest of a table write is parsed
+       as a new packet, and its data are taken as a header.
+     - serious
+     - Kind 0 is reserved for beats after the first. After reset the parser
+       drops kind-0 beats until a first beat arrives and counts them.
+     - ``reset_core`` (reset in mid-write, the source continues the cut
+       packet)
+   * - S4
+     - A memory test request in mid-candidate holds ingress while the slot
+       waits for its missing beats, so nothing drains and the block hangs.
+     - serious
+     - The hold applies at a packet boundary. The packet in progress is
+       taken up to ``tlast`` first.
+     - ``bist`` (request after two of four beats)
+   * - S5
+     - A core reset during a memory test leaves half-written tables, and the
+       plan gave no reset value for ``tables_valid``.
+     - moderate
+     - Every core reset clears ``tables_valid``. A core reset ends the run,
+       and the TAP reads it as aborted.
+     - ``bist`` (core reset in mid-run)

@@ -1,0 +1,326 @@
+Douc-CTR plan
+=============
+
+Douc-CTR is the click-through-rate scorer of one auction queue. It takes a
+candidate as a tag and 32 hashed categorical feature IDs, looks each ID up in
+an embedding table and a linear table, computes a factorization-machine score
+and returns a 16-bit sigmoid of it. It runs at 937.5 MHz, the clock of the
+LPDDR5X controller, in ASAP7. The block is a top (``ctr_top``) with four
+copies of one hardened partition (``ctr_part``). What is seen at the ports is
+in the Douc-CTR interface specification. This page gives the structure, the
+floorplan, the clocks, the power plan and the test plan, and derives the main
+sizes and margins.
+
+Structure
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - copies
+     - own cells (plan)
+     - macros
+   * - top
+     - ``ctr_top``
+     - 1
+     - 17,000
+     - 8 x fakeram7_256x32 (linear weights)
+   * - partition
+     - ``ctr_part``
+     - 4 (``u_part0`` to ``u_part3``)
+     - 27,000
+     - 8 x fakeram_256x128 (embedding dimensions)
+
+``NUM_BANKS`` in ``ctr_pkg`` sets the number of banks (8, with 512 buckets a
+bank). The partition reads it from the package and has no parameters, since a
+hardened block is instantiated as it was built.
+
+Units of the top, in data-flow order:
+
+- ``ctr_ingress``: a two-entry skid buffer, so no input pin reaches logic
+  before a flop. ``s_axis_tready`` is the skid buffer's ready AND ``awake``.
+- ``ctr_parser``: splits packets into candidate beats and configuration
+  accesses, checks lengths, kinds and addresses, and holds configuration
+  packets until every earlier score has left.
+- ``ctr_hash`` (8 copies): H3 hash of each ID with a per-field salt, giving
+  bank and row.
+- ``ctr_window`` and ``ctr_sched``: two slots of 32 entries. Each cycle, for
+  every bank, the oldest pending entry is picked and cleared. The issue
+  register broadcasts one lookup per bank and the done tokens to the linear
+  path and the four partitions.
+- ``ctr_linear``: the eight linear macros, BF16 conversion and a sum per slot.
+- ``ctr_egress`` and ``ctr_combine``: the in-order completion FIFO, the sum of
+  the four shares, the pairwise scale, linear sum and bias, the sigmoid and the
+  output FIFO.
+- ``ctr_reset``, ``ctr_idle``, ``ctr_tap``, ``ctr_bist_ctrl`` and one
+  ``ctr_mbist`` for the linear macros.
+
+The partition registers every port, keeps a second register stage beside each
+macro, reads its eight macros, selects the half-row, squares the eight INT8
+entries of each bank beside its macro, and reduces over the banks twice, once
+for each slot, since in most busy cycles some banks carry the older candidate
+and the rest the younger one. Per-slot accumulators collect the eight
+dimension sums ``S_d`` and the sum of squares ``Q``. The done token travels in
+step with the data, so a slot's accumulators move into the share pipeline in
+the cycle its last data are added. The share ``(sum S_d^2 - Q) / 2`` is exact.
+
+Widths
+------
+
+- ``S_d`` is a sum of 32 INT8 values, at most 4,096 in magnitude: 13 bits.
+- ``Q`` over 8 dimensions and 32 fields is at most 32 x 8 x 128^2 =
+  4,194,304: 23 bits.
+- The share is ``sum over f < g of e_f . e_g``. Over 496 pairs and 8
+  dimensions its magnitude is at most 496 x 8 x 16,384 = 65,011,712, which
+  fits 28 signed bits. The sum of four shares fits 30 bits.
+- A converted BF16 weight is limited to ``2^24 - 1`` with 16 fraction bits,
+  so the sum of 32 weights fits 30 signed bits.
+- The logit adds a 30-bit linear sum, a scaled pairwise term of at most 30
+  bits and a 32-bit bias, which fits 34 bits.
+
+Pipeline and latency
+--------------------
+
+A beat taken at the ingress pins in cycle ``a`` issues its lookups from
+``a + 4``: skid buffer, parser, hash register, pending bits, issue register.
+The requirement allows 24 cycles from the issue of a candidate's last lookup
+to its score on egress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle after issue
+     - step
+   * - 0
+     - top issue register drives the broadcast
+   * - 1
+     - top boundary register beside the partition's pins
+   * - 2
+     - partition pin register
+   * - 3
+     - macro-side register, macro read at the end of the cycle
+   * - 4 to 7
+     - read data register, half select, squares, sums over banks, accumulate
+   * - 8 to 11
+     - share: squares of ``S_d``, their sum, subtract ``Q``, halve, output
+       register
+   * - 12 to 13
+     - top boundary register, sum of four shares
+   * - 14 to 19
+     - scale, add linear sum and bias, sigmoid segment and interpolation
+   * - 20
+     - egress register
+
+The first RTL meets this table with 4 cycles of margin. The measured figure
+stands in the README.
+
+Rate
+----
+
+A candidate has 32 lookups on 8 banks, so 4 cycles is the floor. With random
+IDs the busiest bank of a candidate sets its time, and two slots let the next
+candidate use the banks that the older one has finished with. Three
+independent window models gave 5.2 to 6.7 cycles per candidate at 8 banks and
+6.3 at 6 banks, against the requirement of 7. The testbench's ``random`` run
+measures it.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - use
+     - macro
+     - size (um)
+     - count
+     - organisation
+   * - embedding
+     - fakeram_256x128
+     - 16.72 x 84, pins on the left edge (M4)
+     - 8 per partition, 32
+     - two INT8 rows of 8 dimensions a word, 512 rows a bank
+   * - linear weights
+     - fakeram7_256x32
+     - 8.36 x 42
+     - 8 at the top
+     - two BF16 weights a word
+
+Every macro sits behind ``ctr_sram``, which selects lookup, configuration or
+memory test access, and enables the macro only in a cycle in which it is read
+or written. The kit's simulation model of these macros ORs a write into the
+old word and gives unknown data without an enable, so the project simulates
+with its own model, in which a write replaces the word, and masks read data
+with a registered read flag. The macros' Liberty is typical only, so every
+figure that rests on their timing or power is an estimate, and their paths
+carry a 10% derate.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - modes
+     - drives
+   * - ``core_clk``
+     - ``clk``
+     - 1066.7 ps
+     - func
+     - every flop but the TAP's
+   * - ``scan_clk``
+     - ``clk``
+     - 8 ns
+     - shift
+     - every scanned flop
+   * - ``tck``
+     - ``tck``
+     - 8 ns
+     - func, shift
+     - the TAP, asynchronous to both
+
+The modes are ``func`` (``scan_en`` = 0, ``test_mode`` = 0) and ``shift``
+(both 1). Timing is signed off at SS, 0.63 V, 100 C for setup and at SS and
+FF for hold, with 28 ps of setup and 8 ps of hold uncertainty and 5% OCV.
+
+``clk`` enters at the south edge and runs to the root idle clock gate at the
+die centre, whose enable comes straight from a flop beside it. The gate sits
+early in the tree, so its enable loses most of the insertion delay. At an
+insertion delay of about 300 ps the enable path still has about 600 ps of
+slack. An H-tree from the gate feeds the four partition ``clk`` pins, which
+sit near the centre so that the top's wires to them match, and the spine's own
+tree. The top's registers are delayed to match the partitions' internal
+insertion delay. Global skew over every ``core_clk`` flop and macro clock pin
+is held to 100 ps.
+
+The ungated flops are the idle controller, the reset synchronizer and
+stretcher and the synchronizer of the memory test request. Every core flop
+resets synchronously, because ASAP7 scan flops have no asynchronous reset. The
+reset synchronizer samples ``rst_n`` with two plain flops on the free clock and
+stretches the reset to 16 cycles, so a one-cycle pulse reaches the gated logic
+and the partitions. The top's logic and the partitions get it through the same
+number of register stages and leave reset in the same cycle. The TAP's flops
+run on ``tck``, are not scanned, and use the kit's asynchronous set/reset
+flop, so ``trst_n`` acts without ``tck``.
+
+Crossings between ``tck`` and the core clock:
+
+- the memory test request, a level, by a two-flop synchronizer on the free
+  core clock, so a request wakes an idle block;
+- ``done`` back to ``tck`` by a two-flop synchronizer;
+- ``aborted`` and the 40 fail bits, static while ``done`` is high, as a
+  qualified crossing.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - budget outside the block
+     - reason
+   * - ``s_axis_*``
+     - 420 ps, inputs and ``s_axis_tready``
+     - the feeding DMA sits across the die
+   * - ``m_axis_*``
+     - 375 ps, outputs and ``m_axis_tready``
+     - the ranking unit is adjacent
+   * - ``tms``, ``tdi``, ``tdo``, ``scan_*``
+     - 25% of their clock
+     -
+   * - partition ports
+     - 640 ps (60% of the period)
+     - the partition keeps 40% inside its edge; every port is registered on
+       both sides
+
+Floorplan
+---------
+
+Partition. The first outline comes from 8 macros of 1,404 um^2 and about
+4,300 um^2 of cells: 15,540 um^2 at 54% utilization is 28,800 um^2, which at
+1.6:1 (long side vertical) is 135 x 216 um. The outline after the first
+synthesis is in the README and in the flow's settings. The macros stand in two
+rows of four along the outer side (west in the partition's own frame), flush
+with the top and bottom edges so that the rows beside them get taps, in facing
+pairs so that each pair's pins share a channel that opens toward the logic.
+The squares sit at the channel mouths and the reduction and share logic beside
+the pin edge. Every pin is on the east edge, in the half nearest the die's
+centre line. Signals route on M1 to M6.
+
+Top. The partitions sit 2x2: ``u_part0`` upper left (R0), ``u_part1`` upper
+right (MY), ``u_part2`` lower left (MX) and ``u_part3`` lower right (R180), so
+all four pin groups face the spine and meet near the die centre. Plain
+channels of at most 12 um run between the upper and lower partitions and
+between the partitions and the die edge. The spine is the rest of the width,
+about 130 um. With 135 x 216 um partitions, 6 um edge channels and a 12 um mid
+channel the die is about 415 x 456 um, a height over width of 1.10. The spine
+is the top's placement region, with its units spread by data flow: the eight
+linear macros as a column on the centre line, ingress and hash at the west
+side of the mid channel, window, scheduler, completion and combine at the
+centre, egress at the east side, boundary registers beside each partition's
+pin group, TAP, reset and memory test control toward the south, scan ports
+toward the north. Ingress pins are on the west edge and egress pins on the
+east edge, both at the mid channel. Signals route on M1 to M7, and M7 is the
+only top layer over the partitions.
+
+Power
+-----
+
+The partitions have M1/M2 rails, M5 and M6 straps and supply pins on M6. The
+top has the same grid in the spine, M7 straps at a fixed pitch over the whole
+die that join the partitions' M6 pins, and M8 and M9 straps. Bumps stand on a
+50 um pitch with VDD and VSS in a checkerboard, so each rail's nearest bumps
+are 70.7 um apart on the diagonal. A 415 x 456 um die holds 8 x 9 = 72 bump
+sites, 36 a rail. The top's drop analysis feeds several points on the M9
+straps under each pad, and the partition's feeds the points where the top's
+M7 straps cross its M6 pins, so the drop along M6 between them is counted in
+the partition.
+
+The requirement allows 3% static drop per rail at 1.25 times full-load
+power. Static drop is linear in current, so that is 2.4% at full load. We
+give 1.9% to the top (bumps to the partition pins and the spine's cells) and
+0.5% to the partition (M6 crossings to its cells and macros). Full load is the
+testbench's ``workload`` run, in which every bank reads in every cycle, so the
+macros alone draw 32 x 3.0 + 8 x 1.0 = 104 mW.
+
+Gating and power targets
+------------------------
+
+Every pipeline and accumulator register bank loads only under its stage's
+valid, and synthesis infers a clock gate for each bank. The root gate stops
+the whole block when it is idle. At least 95% of the flops must sit behind a
+clock gate, idle standard-cell power must be at most 15% of full load and
+quarter-load power at most 40%. Quarter load is one candidate every 16 cycles
+(``quarter``), idle is a drained block with its clock stopped (``idle``).
+No macro is enabled in an idle cycle, and a bank only when it is read. SLVT is
+used only where a path needs it, at most 25% of instances.
+
+Test
+----
+
+Every ``core_clk`` flop is scanned: mux-D scan flops are swapped in after the
+floorplan, so that placed timing counts them, and stitched by location after
+global placement. A chain holds at most 300 flops, and all chains of both
+levels lie within 10% of one length. The partition's 16 chains go to top ports
+unchanged. The top has 39 of its own, a number set by its flop count (about
+8,700 flops at the first synthesis, 222 a chain as in the partition). ASAP7's
+scan flop has only an inverted output, so the chains invert, and the shift
+simulation expects it.
+The TAP's flops on ``tck`` are not scanned, because they control test and are
+exercised by the memory test runs.
+
+Five March C- engines, one in each partition for its eight macros and one at
+the top for the linear macros, run all 40 macros at once and report done and
+one fail bit a macro through the TAP. The macros are single-port, so a memory
+test request is handled like a configuration packet: it waits for the packet
+in progress to end and for the scores in flight to drain.
+
+The testbench is written from the interface specification, independently of
+the RTL. It compares every score, read-back and error beat with the reference
+model in ``model/``. Its runs are listed in the README with their results.
