@@ -640,8 +640,10 @@ Writing ``run`` to 0 before the end, or a TAP reset, aborts the run: the
 macros stop within a few cycles, ``done`` and ``aborted`` read 1, and
 ``tables_valid`` is 0. A core reset sets ``done`` and ``aborted`` to 1 as
 well, and a ``run`` of 1 held through it does not start a run until it is
-written 0 and then 1. The tables hold March data after any run and must be
-written again before ``tables_valid`` is set.
+written 0 and then 1. After a finished run every word of the embedding and
+linear tables reads 0. After an aborted run the tables hold a mix of old and
+March data. Either way they must be written again before ``tables_valid`` is
+set.
 
 Meeting requests
 ----------------
