@@ -61,3 +61,17 @@ PNR_VERSION := $(shell laypnr -version 2>/dev/null)
 # $(call layout_netlist,database,netlist)
 layout_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/write_netlist.tcl > $(2).log 2>&1 \
   || { tail -5 $(2).log; exit 1; }
+
+# SIMULATION
+# Four-state runs of the project's own benches. A netlist runs from unknown
+# values with the kit's cell models and its specify blocks off.
+SIM_THREADS := 2
+SIM_NETLIST := -nospecify
+
+# $(call simulate,bench top,folder,options)
+# The folder holds files.f, and the run's output goes to sim.log there.
+define simulate
+poppy sim -f $(2)/files.f --top $(1) --timescale 1ns/1ps --threads $(SIM_THREADS) \
+  --build-threads $(SIM_THREADS) $(3) > $(2)/sim.log 2>&1 \
+  || { grep -v '^ *Time:' $(2)/sim.log | head -10; tail -3 $(2)/sim.log; exit 1; }
+endef
