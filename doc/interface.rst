@@ -567,7 +567,7 @@ Reset
 ``rst_n`` may fall and rise at any time relative to ``clk``. It is
 synchronized by two flops and stretched to at least 16 cycles, so a pulse of
 one cycle resets the whole core. ``s_axis_tready`` and ``m_axis_tvalid`` fall
-at most 3 cycles after ``rst_n`` falls and stay low until at least 16 cycles
+at most 4 cycles after ``rst_n`` falls and stay low until at least 16 cycles
 after ``rst_n`` rises. A beat transferred in the cycles before the reset takes
 effect is dropped with the packet it belongs to. A core
 reset alone:

@@ -219,10 +219,21 @@ module ctr_egress
   always_ff @(posedge clk) begin
     if (load_output && !queue_empty) begin
       m_axis_tdata <= queue_data[read_pointer[INDEX_W-1:0]];
+    end else if (bypass && push_valid) begin
+      m_axis_tdata <= push_data;
+    end
+  end
+
+  // The beat type and last flag are control outputs, so they reset and are
+  // never unknown, while the data word is left without reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      m_axis_tuser <= BEAT_SCORE;
+      m_axis_tlast <= 1'b0;
+    end else if (load_output && !queue_empty) begin
       m_axis_tuser <= queue_user[read_pointer[INDEX_W-1:0]];
       m_axis_tlast <= queue_last[read_pointer[INDEX_W-1:0]];
     end else if (bypass && push_valid) begin
-      m_axis_tdata <= push_data;
       m_axis_tuser <= push_user;
       m_axis_tlast <= push_last;
     end
