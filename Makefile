@@ -93,19 +93,76 @@ $(EQUIV_PLACED)/equivalent: $(EQUIV_PLACED).sha256
 model: check-model
 
 # CONTINUOUS INTEGRATION
-# The partition is placed globally with its chains stitched, and its last
-# netlist is proved equal to the RTL. Each level's constraints are then judged
-# early, the partition on that layout and the top on its synthesized netlist.
-CI_CHECKS := lock,design,bench
-
+# The testbench, coverage and mutants at both levels, the partition placed
+# globally with its chains stitched and proved equal to the RTL, and each
+# level's constraints judged early, the partition on that layout and the top
+# on its synthesized netlist. scripts/ci.sh runs the steps and counts them.
 ci:
-	signoff run signoff/ctr_top.toml --only $(CI_CHECKS)
-	signoff run signoff/ctr_part.toml --only $(CI_CHECKS)
-	$(MAKE) ci-place
-	$(MAKE) equiv-placed
-	signoff run signoff/ctr_part.toml --early $(BUILD)/ctr_part/scan_stitch.def
-	$(MAKE) synth-top
-	signoff run signoff/ctr_top.toml --early $(SYNTH_TOP)/ctr_top.v
+	scripts/ci.sh
+
+# FOUR-STATE RESET CHECK
+.PHONY: xcheck xcheck-netlist scan-shift scan-shift-part scan-shift-top
+
+KIT_CELLS := $(BUILD)/cells/asap7_kit_cells.v
+MEMORY_MODELS := tb/models/fakeram7_256x32.sv tb/models/fakeram_256x128.sv
+XCHECK_DIR := $(BUILD)/xcheck
+XCHECK_BENCH := tests/xcheck/ctr_xcheck_tb.sv
+XCHECK_RTL ?= $(TOP_RTL)
+XCHECK_TOP_NETLIST ?= $(SYNTH_TOP)/ctr_top.v
+XCHECK_PART_NETLIST ?= $(SYNTH_PART)/ctr_part.v
+
+# The kit models its cells in RVT only, so the LVT and SLVT names are made
+# from the same functions for netlist runs.
+$(KIT_CELLS): scripts/kit_cells.tcl
+	tclsh scripts/kit_cells.tcl $(PLATFORM_DIR)/verilog/stdcell $@ R L SL
+
+xcheck:
+	@mkdir -p $(XCHECK_DIR)/rtl
+	printf '%s\n' tb/models/ICGx2_ASAP7_75t_L.sv $(MEMORY_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl/files.f
+	$(call simulate,ctr_xcheck_tb,$(XCHECK_DIR)/rtl)
+	grep -h '^XCHECK' $(XCHECK_DIR)/rtl/sim.log
+	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/rtl/sim.log
+
+xcheck-netlist: $(KIT_CELLS) $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
+	@mkdir -p $(XCHECK_DIR)/netlist
+	printf '%s\n' $(KIT_CELLS) $(MEMORY_MODELS) $(PKG) $(XCHECK_PART_NETLIST) $(XCHECK_TOP_NETLIST) \
+	  $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist/files.f
+	$(call simulate,ctr_xcheck_tb,$(XCHECK_DIR)/netlist,$(SIM_NETLIST))
+	grep -h '^XCHECK' $(XCHECK_DIR)/netlist/sim.log
+	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/netlist/sim.log
+
+# SCAN SHIFT
+# The chains are traced in each layout database, which also gives the netlist
+# that is shifted. The top runs with the partition's netlist, so every chain
+# is shifted end to end.
+SCAN_DIR := $(BUILD)/scan
+SCAN_PART_DB ?= $(PART_DIR)/placed.odb
+SCAN_TOP_DB ?= $(TOP_DIR)/placed.odb
+SCAN_BENCH := tests/scan/ctr_scan_check.sv
+
+scan-shift: scan-shift-top
+
+scan-shift-part: $(KIT_CELLS)
+	@mkdir -p $(SCAN_DIR)/ctr_part
+	LAYOUT_DB=$(SCAN_PART_DB) CHAINS=$(SCAN_DIR)/ctr_part/chains.txt NETLIST=$(SCAN_DIR)/ctr_part/netlist.v \
+	  $(PNR) scripts/scan_chains.tcl > $(SCAN_DIR)/ctr_part/chains.log 2>&1 \
+	  || { grep -v '^chain' $(SCAN_DIR)/ctr_part/chains.log | head -20; exit 1; }
+	printf '%s\n' $(KIT_CELLS) $(MEMORY_MODELS) $(SCAN_DIR)/ctr_part/netlist.v $(SCAN_BENCH) \
+	  tests/scan/ctr_scan_part_tb.sv > $(SCAN_DIR)/ctr_part/files.f
+	$(call simulate,ctr_scan_part_tb,$(SCAN_DIR)/ctr_part,$(SIM_NETLIST) +chains=$(SCAN_DIR)/ctr_part/chains.txt)
+	grep -h '^SCAN' $(SCAN_DIR)/ctr_part/sim.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/ctr_part/sim.log
+
+scan-shift-top: scan-shift-part
+	@mkdir -p $(SCAN_DIR)/ctr_top
+	LAYOUT_DB=$(SCAN_TOP_DB) PART_CHAINS=$(SCAN_DIR)/ctr_part/chains.txt CHAINS=$(SCAN_DIR)/ctr_top/chains.txt \
+	  NETLIST=$(SCAN_DIR)/ctr_top/netlist.v $(PNR) scripts/scan_chains.tcl > $(SCAN_DIR)/ctr_top/chains.log 2>&1 \
+	  || { grep -v '^chain' $(SCAN_DIR)/ctr_top/chains.log | head -20; exit 1; }
+	printf '%s\n' $(KIT_CELLS) $(MEMORY_MODELS) $(SCAN_DIR)/ctr_part/netlist.v $(SCAN_DIR)/ctr_top/netlist.v \
+	  $(SCAN_BENCH) tests/scan/ctr_scan_top_tb.sv > $(SCAN_DIR)/ctr_top/files.f
+	$(call simulate,ctr_scan_top_tb,$(SCAN_DIR)/ctr_top,$(SIM_NETLIST) +chains=$(SCAN_DIR)/ctr_top/chains.txt)
+	grep -h '^SCAN' $(SCAN_DIR)/ctr_top/sim.log
+	grep -q '^SCAN PASS' $(SCAN_DIR)/ctr_top/sim.log
 
 # SIGN-OFF
 signoff: synth place
