@@ -255,34 +255,47 @@ module ctr_egress
   assign idle      = reserved == '0;
 
   // ASSERTIONS
-  assert_one_push : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A gate-level run starts from arbitrary register values, so the checks
+  // begin only once a reset has been seen.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
+  assert_one_push : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     $onehot0({score_valid, response_valid, read_valid, high_pending}));
 
-  assert_reservation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_reservation : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     reserved <= RESERVATION_W'(DEPTH));
 
-  assert_reserved_beat : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_reserved_beat : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     m_axis_tvalid |-> reserved != '0);
 
-  assert_token_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_token_room : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     token_valid |-> POINTER_W'(token_pointer - retire_pointer) != POINTER_W'(DEPTH));
 
-  assert_linear_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_linear_order : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     linear_valid |-> linear_pointer != token_pointer);
 
-  assert_share_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_share_order : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     share_arrival |-> share_pointer != linear_pointer);
 
-  assert_score_order : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_score_order : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     score_valid |-> retire_pointer != share_pointer);
 
-  assert_shares_together : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_shares_together : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     share_valid == '0 || share_valid == '1);
 
-  assert_share_slots : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_share_slots : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     share_arrival |-> share_slot == {PARTS{completion_slot[share_pointer[INDEX_W-1:0]]}});
 
-  assert_queue_room : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_queue_room : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (push_valid && !bypass) |-> POINTER_W'(write_pointer - read_pointer) != POINTER_W'(DEPTH));
+`endif
 
 endmodule

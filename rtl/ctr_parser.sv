@@ -382,7 +382,20 @@ module ctr_parser
   assign busy = packet_open || read_active || config_busy || discard;
 
   // ASSERTIONS
-  assert_one_reservation : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+`ifndef SYNTHESIS
+  // A gate-level run starts from arbitrary register values, so the checks
+  // begin only once a reset has been seen.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
+  assert_one_reservation : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     !(read_send && (candidate_start || read_start || finish)));
+`endif
 
 endmodule

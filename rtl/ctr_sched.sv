@@ -116,6 +116,17 @@ module ctr_sched
 
   // ASSERTIONS
 `ifndef SYNTHESIS
+  // A gate-level run starts from arbitrary register values, so the checks
+  // begin only once a reset has been seen.
+  logic checks_on;
+
+  initial checks_on = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n === 1'b0)
+      checks_on <= 1'b1;
+  end
+
   function automatic logic [SLOTS*FIELDS-1:0] oldest_of(logic [SLOTS*FIELDS-1:0] requests);
     for (int e = 0; e < SLOTS * FIELDS; e++) begin
       if (requests[e]) begin
@@ -132,14 +143,14 @@ module ctr_sched
     assign request_by_age = head_slot ? {request[0][b], request[1][b]} : {request[1][b], request[0][b]};
     assign grant_by_age   = head_slot ? {grant[0][b], grant[1][b]} : {grant[1][b], grant[0][b]};
 
-    assert_issue : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert_issue : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       (|request_by_age) |-> (pick_valid[b] && $onehot(grant_by_age)));
 
-    assert_oldest : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    assert_oldest : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
       grant_by_age == oldest_of(request_by_age));
   end
 
-  assert_cleared : assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert_cleared : assert property (@(posedge clk) disable iff (!checks_on || rst_n !== 1'b1)
     (|picked) |=> ((pending & $past(picked)) == '0));
 `endif
 
