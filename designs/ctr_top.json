@@ -79,14 +79,15 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=window",
-      "+test=bist_fault +stuck_macro=u_part0.g_bank[5] +stuck_word=147 +stuck_bit=93"
+      "+test=bist_fault +stuck_macro=u_part0*g_bank[5] +stuck_word=147 +stuck_bit=93"
     ]
   },
   "spec": "doc/interface.rst",
   "model": "model/ctr_model_pkg.sv",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x32"
+    "fakeram7_256x32",
+    "ctr_part"
   ],
   "platform": "asap7",
   "flow": {
