@@ -4,3 +4,25 @@ synth-1,ctr_top,synthesis,6,0,,,,,be4b2ea
 place-1,ctr_top,placement,-374,,,,,,7ad3bf0
 place-2,ctr_part,placement,77,0,,0,,26422,7ad3bf0
 place-2,ctr_top,placement,165,0,,0,,168940,7ad3bf0
+synth-2,ctr_top,synthesis,6,0,,,,,
+place-3,ctr_top,placement,102,0,,,,168940,
+place-4,ctr_top,placement,132,0,,,,168940,
+place-5,ctr_top,placement,48,0,,,,168940,
+place-6,ctr_top,placement,103,0,,,,168940,
+clock-1,ctr_top,clock tree,73,0,10,,,168940,
+clock-2,ctr_top,clock tree,42,0,10,,,168940,
+clock-3,ctr_top,clock tree,56,0,10,,,168940,
+clock-4,ctr_top,clock tree,38,0,10,,,168940,
+clock-5,ctr_top,clock tree,42,0,10,,,168940,
+clock-6,ctr_top,clock tree,67,0,10,,,168940,
+route-1,ctr_top,detailed route,,,,,4343,168940,
+route-2,ctr_top,detailed route,87,0,10,,10,168940,
+route-3,ctr_top,detailed route,67,0,3,0,0,168940,
+clock-1,ctr_part,clock tree,60.5,0,10.0,,,26422,
+route-1,ctr_part,detailed route,,,,0,1,26422,
+route-2,ctr_part,detailed route,65.9,0,7.8,0,0,26422,
+signoff-1,ctr_part,signoff,73.7,0,8.5,0,0,26422,
+route-3,ctr_part,detailed route,51.7,0,5.7,0,0,26422,
+clock-7,ctr_top,clock tree,60,0,10,,,168940,
+route-4,ctr_top,detailed route,53,0,3,0,0,168940,
+signoff-2,ctr_part,signoff,56.3,0,8.4,0,0,26422,

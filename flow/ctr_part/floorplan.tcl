@@ -44,7 +44,12 @@ foreach name $memories column [concat $columns $columns] \
 # centre line in the upper left copy, so that the four pin groups of the top
 # meet at the centre. The clock is nearest that line.
 set pin_top [expr {$core_margin + $pin_span}]
-place_pin -pin_name clk -layer M4 -location [list $die_width [expr {$core_margin + $clock_pin_offset}]]
+# The clock pin is placed by hand, so it is put on an M4 track here. Off the
+# track, the router cannot reach it without a marker.
+set m4_offset 0.012
+set m4_pitch 0.048
+set clock_pin_y [expr {$m4_offset + round(($core_margin + $clock_pin_offset - $m4_offset) / $m4_pitch) * $m4_pitch}]
+place_pin -pin_name clk -layer M4 -location [list $die_width $clock_pin_y]
 set_io_pin_constraint -pin_names [get_ports *] -region right:$core_margin-$pin_top
 place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
 
@@ -64,7 +69,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset 0.3
+# The M5 offset puts two strap pairs into each pin channel between facing
+# memories. With one, the rows there were fed over 5 um of M2 rail.
+add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing 0.072 -pitch $m5_pitch -offset $m5_offset
 add_pdn_stripe -grid core -layer M6 -width $m6_width -spacing 0.096 -pitch $m6_pitch -offset 0.5
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

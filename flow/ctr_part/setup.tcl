@@ -2,6 +2,7 @@ source flow/lib/design.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/corners.tcl
 
 set design ctr_part
 set build_dir build/ctr_part
@@ -22,6 +23,7 @@ set clock_pin_offset 3.0
 set rail_width 0.018
 set m5_width 0.12
 set m5_pitch 5.4
+set m5_offset 3.5                     ;# two strap pairs in each pin channel
 set m6_width 0.288
 set m6_pitch 5.4
 
@@ -34,8 +36,22 @@ set scan_excluded_names {}
 
 # PLACEMENT
 set routing_layers M2-M6
-set clock_layers M4-M6
+set clock_layers M5-M6                ;# trunks on the low-resistance layers
 set place_density 0.62
 
 # TIMING REPAIR
 set setup_margin 10
+
+# CLOCK TREE
+set corners {slow fast}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set clock_slew 60
+set hold_margin 10
+
+# ROUTING
+set layer_adjustment 0.25
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ECO
+set eco_hold_margin 5

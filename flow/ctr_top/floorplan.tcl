@@ -1,5 +1,5 @@
 source flow/ctr_top/setup.tcl
-open_netlist $::env(NETLIST) $::env(SDC)
+open_top_netlist $::env(NETLIST) $::env(SDC)
 
 # DIE AND ROWS
 set master [[ord::get_db] findMaster $partition]
@@ -54,9 +54,12 @@ set master [[ord::get_db] findMaster $memory]
 set memory_width [microns [$master getWidth]]
 set memory_height [microns [$master getHeight]]
 set column_x [expr {$centre_x - $memory_width / 2}]
+# The first read data pin lies 48 nm above a memory's foot, so stacked
+# memories keep a gap, or the pin cannot be reached beside the one below.
+set memory_step [expr {$memory_height + $memory_spacing}]
 for {set index 0} {$index < 4} {incr index} {
-  set above [expr {$centre_y + $memory_gap / 2 + $index * $memory_height}]
-  set below [expr {$centre_y - $memory_gap / 2 - ($index + 1) * $memory_height}]
+  set above [expr {$centre_y + $memory_gap / 2 + $index * $memory_step}]
+  set below [expr {$centre_y - $memory_gap / 2 - $index * $memory_step - $memory_height}]
   set orientation [expr {$index % 2 ? "MY" : "R0"}]
   foreach name [list [lindex $memories $index] [lindex $memories [expr {$index + 4}]]] y [list $above $below] {
     place_macro -macro_name $name -orientation $orientation \
@@ -90,20 +93,12 @@ place_on_row [lindex $root_gate 0] [expr {$centre_x - 2.0}] $centre_y
 remove_rows [list $core_margin $channel_bottom $spine_left $channel_top]
 remove_rows [list $spine_right $channel_bottom $core_right $channel_top]
 
-# UNITS
-# Ingress, egress, the window and the boundary registers are drawn to their
-# pins and to the root gate between the four pin groups. Test control is kept
-# to the south end, beside the TAP pins.
-set band 30.0
-guide_unit test {u_tap. u_reset. u_bist_ctrl.} \
-  [list $spine_left $core_margin $spine_right [expr {$core_margin + $band}]]
-
 # PINS
 # Ingress enters west and egress leaves east, both through the mid channel.
 # Clock and reset come from the south on the centre line, next to the TAP, and
 # scan from the north.
-place_pin -pin_name clk -layer M5 -location [list $centre_x 0]
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre_x + 2.0}] 0]
+set_io_pin_constraint -pin_names [get_ports {clk rst_n}] \
+  -region bottom:[expr {$centre_x - 1}]-[expr {$centre_x + 3}]
 set_io_pin_constraint -pin_names [get_ports s_axis_*] -region left:$channel_bottom-$channel_top
 set_io_pin_constraint -pin_names [get_ports m_axis_*] -region right:$channel_bottom-$channel_top
 set_io_pin_constraint -pin_names [get_ports {tck trst_n tms tdi tdo}] \
@@ -176,5 +171,24 @@ save_stage floorplan
 # SCAN SWAP
 open_clock_gates
 scan_swap [scan_exclusions $scan_excluded_clocks $scan_excluded_names]
+
+# UNITS
+# The swap replaces the flops, so the guides are made after it. The placer
+# keeps every other cell out of a guide's box, so only units without logic of
+# their own are guided: test control at the south end, beside the TAP pins,
+# each partition's boundary registers against its pin group, and the
+# configuration registers north of the upper pin groups. The rest follows its
+# pins along the spine at the low placement density.
+set west_edge [expr {$spine_left + $boundary_width}]
+set east_edge [expr {$spine_right - $boundary_width}]
+set upper_group [expr {$channel_top + $pin_group_height}]
+set lower_group [expr {$channel_bottom - $pin_group_height}]
+guide_unit test {u_tap. u_reset. u_bist_ctrl. u_mbist. u_run_sync.} \
+  [list $spine_left $core_margin $spine_right [expr {$core_margin + $test_band}]]
+guide_unit boundary0 {g_boundary[0].} [list $spine_left $channel_top $west_edge $upper_group]
+guide_unit boundary1 {g_boundary[1].} [list $east_edge $channel_top $spine_right $upper_group]
+guide_unit boundary2 {g_boundary[2].} [list $spine_left $lower_group $west_edge $channel_bottom]
+guide_unit boundary3 {g_boundary[3].} [list $east_edge $lower_group $spine_right $channel_bottom]
+guide_unit config {u_regs.} [list $spine_left $upper_group $spine_right [expr {$upper_group + $config_height}]]
 
 save_stage scan_swap

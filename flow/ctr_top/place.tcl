@@ -1,5 +1,5 @@
 source flow/ctr_top/setup.tcl
-open_stage scan_swap $::env(SDC)
+open_top_stage scan_swap $::env(SDC)
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $routing_layers -clock $clock_layers

@@ -2,6 +2,9 @@ source flow/lib/design.tcl
 source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
+source flow/lib/corners.tcl
+source flow/ctr_top/partition.tcl
+source flow/ctr_top/skew.tcl
 
 set design ctr_top
 set build_dir build/ctr_top
@@ -14,9 +17,16 @@ set mid_channel 11.88                 ;# 44 rows between upper and lower partiti
 set core_width 389.88                 ;# 7220 sites, height over width 1.099
 set memory fakeram7_256x32
 set memory_gap 48.0                   ;# free centre of the memory column
+set memory_spacing 0.96               ;# between stacked memories, 20 M4 tracks
 set row_halo 0.54
 set pin_layers_horizontal {M4 M6}
 set pin_layers_vertical {M5 M7}
+
+# UNITS
+set boundary_width 20.0
+set pin_group_height 80.0             ;# boundary registers beside each pin group
+set config_height 20.0
+set test_band 30.0
 
 # POWER GRID
 set rail_width 0.018
@@ -29,9 +39,16 @@ set m7_pitch 10.8
 set upper_width 1.6                   ;# M8 and M9
 set upper_pitch 5.4
 set bump_pitch 50.0
+set pad_size 16.0                     ;# bump pad, where the drop analysis feeds the straps
 
 # SCAN
-set scan_chains 16                     ;# the top's own, on the first scan ports
+# The top's own chains take the first scan ports, so their count comes from
+# the package that sizes the ports.
+set package [open rtl/ctr_pkg.sv]
+if {![regexp {SCAN_CHAINS_TOP\s*=\s*(\d+)} [read $package] -> scan_chains]} {
+  error "rtl/ctr_pkg.sv sets no SCAN_CHAINS_TOP"
+}
+close $package
 set scan_max_length 300
 set scan_edge north
 set scan_excluded_clocks {tck}
@@ -40,7 +57,21 @@ set scan_excluded_names {u_reset.pin_meta* u_reset.pin_sync* u_run_sync.*}
 # PLACEMENT
 set routing_layers M2-M7
 set clock_layers M4-M7
-set place_density 0.55
+set place_density 0.20                ;# near the spine's use, so cells spread along it
 
 # TIMING REPAIR
 set setup_margin 10
+
+# CLOCK TREE
+set corners {slow fast}
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx12f_ASAP7_75t_L
+set memory_buffer BUFx8_ASAP7_75t_L
+set delay_buffer BUFx4_ASAP7_75t_L    ;# steps that match the partitions' insertion delay
+set delay_step 20.0
+set target_share 0.97                 ;# of the spine's registers at or before the target arrival
+set leaf_rounds 10
+set trunk_buffers 2                   ;# from the clock pin to the root gate
+set clock_slew 60
+set global_skew 100                   ;# both levels' registers at each corner
+set hold_margin 10

@@ -1,0 +1,43 @@
+source flow/ctr_part/setup.tcl
+set clock_tree_built 1
+open_corners filled $::env(SDC) $corners
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# ROUTED TIMING
+extract_for_timing $build_dir/filled.spef
+report_corner_timing $corners
+
+# ECO
+# Repairs run on the extracted wires. The incremental global route plans only
+# the nets that the repair touched, and the router keeps the other wires. The
+# fill makes way first.
+set setup_misses [llength [find_timing_paths -path_delay max -slack_max 0 -group_path_count 1000]]
+set hold_misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
+set limit_misses [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set markers [count_route_markers $build_dir/reports/route_drc.rpt]
+set route_report $build_dir/reports/route_drc.rpt
+puts "eco: $setup_misses setup, $hold_misses hold, $limit_misses slew and capacitance misses, $markers route markers"
+if {$setup_misses + $hold_misses + $limit_misses + $markers > 0} {
+  set route_report $build_dir/reports/eco_drc.rpt
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 0
+  repair_timing -hold -hold_margin $eco_hold_margin
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  detailed_route -output_drc $route_report -verbose 1
+  filler_placement $fill_cells
+  global_connect
+  check_placement
+}
+
+save_stage final
+
+extract_for_timing $build_dir/final.spef
+report_corner_timing $corners
+report_clock_tree $corners
+check_route_report $route_report

@@ -1,0 +1,317 @@
+source flow/ctr_top/setup.tcl
+open_top_corners placed $::env(SDC) $corners
+set block [ord::get_db_block]
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# Fixes a new clock buffer on the row site nearest a point and returns it.
+proc clock_buffer {name master x y} {
+  set buffer [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+  place_on_row $buffer $x $y
+  return $buffer
+}
+
+proc move_loads {to terms} {
+  foreach term $terms {
+    $term disconnect
+    $term connect $to
+  }
+}
+
+proc clock_net {name} {
+  return [odb::dbNet_create [ord::get_db_block] $name]
+}
+
+# GEOMETRY
+set master [[ord::get_db] findMaster $partition]
+set core [$block getCoreArea]
+set core_left [microns [$core xMin]]
+set core_right [microns [$core xMax]]
+set spine_left [expr {$core_left + [microns [$master getWidth]]}]
+set spine_right [expr {$core_right - [microns [$master getWidth]]}]
+set centre_x [expr {($spine_left + $spine_right) / 2}]
+set gate [$block findInst u_clock_gate.u_icg]
+if {$gate eq "NULL"} {
+  error "no root clock gate u_clock_gate.u_icg"
+}
+set centre_y [microns [lindex [$gate getLocation] 1]]
+
+# ENABLE FLOP
+# The flop that drives the root gate's enable, and the cells between them,
+# stand beside the gate.
+set term [$gate findITerm ENA]
+set step 1
+while 1 {
+  set driver {}
+  foreach other [[$term getNet] getITerms] {
+    if {[$other isOutputSignal]} {
+      set driver [$other getInst]
+    }
+  }
+  if {$driver eq ""} {
+    error "the root gate's enable has no driver"
+  }
+  set kind [[$driver getMaster] getName]
+  place_on_row $driver [expr {$centre_x - 2.0 - 1.5 * $step}] $centre_y
+  puts "enable path: [$driver getName] ($kind)"
+  if {[regexp {^(SDF|DFF)} $kind]} {
+    break
+  }
+  $driver setPlacementStatus PLACED
+  set term [$driver findITerm A]
+  incr step
+}
+detailed_placement
+
+# CLOCK TRUNK
+# The clock enters at the south edge. Buffers along the centre line, beside
+# the memory column, carry it to the root gate.
+set port_net [$block findNet clk]
+set free_loads {}
+foreach term [$port_net getITerms] {
+  if {[$term getInst] ne $gate} {
+    lappend free_loads $term
+  }
+}
+set trunk_gap [expr {$centre_y / ($trunk_buffers + 1)}]
+set source $port_net
+for {set index 1} {$index <= $trunk_buffers} {incr index} {
+  set buffer [clock_buffer clk_trunk_$index $clock_root_buffer [expr {$centre_x - 8.0}] [expr {$index * $trunk_gap}]]
+  [$buffer findITerm A] connect $source
+  set source [clock_net clk_trunk_net_$index]
+  [$buffer findITerm Y] connect $source
+}
+move_loads $source [list [$gate findITerm CLK]]
+
+# The registers on the free-running clock get a branch of their own beside
+# the gate, so that they can be delayed like the gated ones.
+set free_buffer [clock_buffer clk_free_root $clock_root_buffer [expr {$centre_x - 2.0}] [expr {$centre_y - 1.08}]]
+[$free_buffer findITerm A] connect $source
+set free_net [clock_net clk_free]
+[$free_buffer findITerm Y] connect $free_net
+move_loads $free_net $free_loads
+
+# H-TREE
+# The gate feeds two branches: one buffer at each side of the spine drives the
+# two partition clock pins beside it, which stand symmetrically about the
+# centre line, and the spine's own tree hangs on a root buffer beside the gate.
+set gated_net [[$gate findITerm GCLK] getNet]
+set west_pins {}
+set east_pins {}
+set spine_loads {}
+set memory_pins {}
+foreach term [$gated_net getITerms] {
+  set inst [$term getInst]
+  if {$inst eq $gate} {
+    continue
+  }
+  set kind [[$inst getMaster] getName]
+  if {$kind eq $partition} {
+    if {[microns [lindex [$inst getLocation] 0]] < $centre_x} {
+      lappend west_pins $term
+    } else {
+      lappend east_pins $term
+    }
+  } elseif {$kind eq $memory} {
+    lappend memory_pins $term
+  } else {
+    lappend spine_loads $term
+  }
+}
+if {[llength $west_pins] != 2 || [llength $east_pins] != 2} {
+  error "expected two partition clock pins at each side of the spine"
+}
+
+set htree_root [clock_buffer clk_htree_root $clock_root_buffer [expr {$centre_x + 0.5}] $centre_y]
+[$htree_root findITerm A] connect $gated_net
+set htree_net [clock_net clk_htree]
+[$htree_root findITerm Y] connect $htree_net
+set buffer_width [microns [[[ord::get_db] findMaster $clock_root_buffer] getWidth]]
+foreach side {west east} pins [list $west_pins $east_pins] \
+        x [list [expr {$spine_left + 0.5}] [expr {$spine_right - 0.5 - $buffer_width}]] {
+  set buffer [clock_buffer clk_htree_$side $clock_root_buffer $x $centre_y]
+  [$buffer findITerm A] connect $htree_net
+  set net [clock_net clk_part_$side]
+  [$buffer findITerm Y] connect $net
+  move_loads $net $pins
+}
+
+set spine_buffer [clock_buffer clk_spine_root $clock_root_buffer [expr {$centre_x + 0.5}] [expr {$centre_y + 1.08}]]
+[$spine_buffer findITerm A] connect $gated_net
+set spine_net [clock_net clk_spine]
+[$spine_buffer findITerm Y] connect $spine_net
+move_loads $spine_net $spine_loads
+
+# The tree builder would give the memories a tree of their own, clocked well
+# ahead of the registers, so their clock pins come off until the register tree
+# stands.
+foreach term $memory_pins {
+  $term disconnect
+}
+
+# REGISTER TREES
+# Every clock gate behind the two roots needs its output listed, or its
+# registers get no tree.
+set tree_nets {}
+set nets {clk_spine clk_free}
+while {[llength $nets] > 0} {
+  set nets [lassign $nets name]
+  lappend tree_nets $name
+  foreach term [[$block findNet $name] getITerms] {
+    set inst [$term getInst]
+    if {![$term isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+      lappend nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+  }
+}
+puts "register trees on [llength $tree_nets] nets"
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
+
+# Each memory joins the nearest leaf of the spine's own tree, never one behind
+# a clock gate.
+set leaves {}
+set nets [list $spine_net]
+while {[llength $nets] > 0} {
+  set nets [lassign $nets net]
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[$term isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    lappend nets $output
+    foreach load [$output getITerms] {
+      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+        lappend leaves $inst
+        break
+      }
+    }
+  }
+}
+foreach term $memory_pins {
+  set pin [$term getBBox]
+  set x [$pin xMin]
+  set y [$pin yMin]
+  set nearest {}
+  set best inf
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $leaf
+    }
+  }
+  # A buffer of its own beside the pin, fed like the nearest leaf, keeps the
+  # memory's large clock pin off the leaf's registers.
+  set memory [$term getInst]
+  set index [lsearch $memory_pins $term]
+  set outline [$memory getBBox]
+  if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+    set buffer_x [expr {[microns [$outline xMin]] - $row_halo - 2.0}]
+  } else {
+    set buffer_x [expr {[microns [$outline xMax]] + $row_halo + 1.0}]
+  }
+  set buffer [clock_buffer clk_memory_$index $memory_buffer $buffer_x [microns [$pin yMin]]]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set net [clock_net clk_memory_net_$index]
+  [$buffer findITerm Y] connect $net
+  $term connect $net
+  puts "memory clock: [$memory getName] beside [$nearest getName], [format %.1f [microns $best]] um away"
+}
+detailed_placement
+check_placement
+
+# INSERTION DELAY
+# The partitions' registers see the top's wire to the clock pin plus the
+# insertion delay inside the partition, and the spine's tree leaves its direct
+# registers well ahead of those behind clock gates. Buffers ahead of the early
+# leaves bring every leaf to the arrival that most registers already have,
+# and the free-running branch and the H-tree are delayed to the same mean.
+set clock_tree_built 1
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set groups [clock_groups]
+dict for {root arrival} [group_means $groups slow] {
+  puts [format "mean arrival before %s %.1f ps" $root $arrival]
+}
+set spine_times [lsort -real [arrivals [dict get $groups clk_spine] slow]]
+set target [lindex $spine_times [expr {int($target_share * [llength $spine_times])}]]
+puts [format "target arrival %.1f ps" $target]
+
+foreach root {clk_free clk_htree} {
+  set count 0
+  set step $delay_step
+  set arrival [dict get [group_means $groups slow] $root]
+  while {$target - $arrival > $step / 2} {
+    insert_buffer -load_pins [get_pins ${root}_root/A] -buffer_cell $delay_buffer \
+      -buffer_name ${root}_delay -net_name ${root}_delay_net
+    incr count
+    estimate_parasitics -placement
+    set before $arrival
+    set arrival [dict get [group_means $groups slow] $root]
+    set step [expr {$arrival - $before}]
+    if {$step <= 0} {
+      error "a delay buffer on $root added no delay"
+    }
+  }
+  puts "$root: $count delay buffers"
+}
+
+# leaves
+set registers [concat [dict get $groups clk_spine] [dict get $groups clk_free]]
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  set leaves [dict create]
+  foreach pin $registers time [arrivals $registers slow] {
+    dict lappend leaves [get_full_name [get_nets -of_objects $pin]] [list $pin $time]
+  }
+  set early 0
+  dict for {net sinks} $leaves {
+    if {[mean [lmap sink $sinks {lindex $sink 1}]] < $target - $delay_step / 2} {
+      insert_buffer -load_pins [lmap sink $sinks {lindex $sink 0}] -buffer_cell $delay_buffer \
+        -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net
+      incr early
+    }
+  }
+  puts "leaf round $round: $early of [dict size $leaves] leaves delayed"
+  if {$early == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_tree $corners
+report_global_skew $groups $corners
+foreach corner $corners {
+  set inside [partition_delays [dict get $groups clk_htree] $corner]
+  puts [format "partition clock pins at %s, insertion delay inside %.1f to %.1f ps" $corner {*}$inside]
+  foreach pin [dict get $groups clk_htree] {
+    report_arrival -scene $corner -digits 1 $pin
+  }
+}
+
+save_stage clock_tree
+
+# TIMING REPAIR
+# The port budgets count from the mean register arrival once the tree stands.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_corner_timing $corners
+report_clock_tree $corners
+
+save_stage clocked
+check_global_skew [clock_groups] $corners $global_skew

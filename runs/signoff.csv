@@ -1,0 +1,20 @@
+name,figure,value
+ctr_part,bench_cycles_per_candidate,5.362
+ctr_part,bench_idle_end_ns,13604.8
+ctr_part,bench_idle_start_ns,11605.2
+ctr_part,bench_power_end_ns,13947.3
+ctr_part,bench_power_start_ns,11947.7
+ctr_part,bench_quarter_end_ns,13660.3
+ctr_part,bench_quarter_start_ns,11660.7
+ctr_part,cell_area_um2,3553.63
+ctr_part,core_area_um2,26422
+ctr_part,die_area_um2,27148.9
+ctr_part,excepted_endpoints,0
+ctr_part,exceptions,4
+ctr_part,hold_slack_ns,0.008404
+ctr_part,period_ns,1.0667
+ctr_part,power_mw,49.7736
+ctr_part,setup_slack_ns,0.056295
+ctr_part,synth_cells,20944
+ctr_part,timed_endpoints,17252
+ctr_part,wire_length_um,250671
