@@ -164,6 +164,27 @@ scan-shift-top: scan-shift-part
 	grep -h '^SCAN' $(SCAN_DIR)/ctr_top/sim.log
 	grep -q '^SCAN PASS' $(SCAN_DIR)/ctr_top/sim.log
 
+# FLAT TIMING
+# Both levels' final netlists and parasitics from their sign-off runs, each
+# partition copy with its own parasitics, in both modes at the slow and fast
+# corners. The four runs go side by side.
+FLAT_DIR := $(BUILD)/flat
+PART_SIGNOFF ?= $(BUILD)/signoff/ctr_part
+TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top
+
+.PHONY: flat-timing
+flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for run in func-SS func-FF shift-SS shift-FF; do \
+	  MODE=$${run%-*} CORNER=$${run#*-} PART_SIGNOFF=$(PART_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
+	    > $(FLAT_DIR)/$$run.log 2>&1 & \
+	done; wait
+	@grep -h '^FLAT' $(FLAT_DIR)/*.log
+	@for run in func-SS func-FF shift-SS shift-FF; do \
+	  grep -q '^FLAT PASS' $(FLAT_DIR)/$$run.log || { echo "flat timing $$run failed or did not finish"; exit 1; }; \
+	done
+
 # SIGN-OFF
 signoff: synth place
 	signoff run signoff/ctr_part.toml

@@ -66,6 +66,49 @@ dimension sums ``S_d`` and the sum of squares ``Q``. The done token travels in
 step with the data, so a slot's accumulators move into the share pipeline in
 the cycle its last data are added. The share ``(sum S_d^2 - Q) / 2`` is exact.
 
+First synthesis and the number of banks
+---------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - flops
+     - clock gates
+     - SLVT
+     - macros
+   * - ``ctr_part`` (each of 4)
+     - 20,952
+     - 3,548
+     - 258
+     - 2.7%
+     - 8
+   * - ``ctr_top`` (own)
+     - 29,314
+     - 8,731
+     - 655
+     - 2.0%
+     - 8
+   * - block
+     - 113,122
+     - 22,923
+     - 1,687
+     -
+     - 40
+
+The partition came out 22% under its estimate and the top 72% over it. The
+top's estimate left out the window's 64 entries with their stored bank bits
+(about 9,800 cells), the egress queues (2,400 flops), the boundary registers
+beside the partitions (1,600 flops) and the sigmoid table (1,040 flops). The
+top stays under its ceiling of 34,000 cells.
+
+Scan, clock tree and timing repair add about 10% after synthesis, so the
+block places at about 125,000 cells with 8 banks. 10 banks would give about
+140,000 cells and 50 macros, and 6 banks about 87,000 cells, 30 macros and a
+slower rate. We keep ``NUM_BANKS`` at 8, which comes nearest the planned
+125,000 cells and gives exactly the planned 40 macros.
+
 Widths
 ------
 
