@@ -113,3 +113,43 @@ fails from every start state on both netlists:
 Both fail before layout, so neither has its cause in the partition's layout
 scripts. The memory views are typical only, so paths to and from the memories
 are estimates, as the slack check notes.
+
+Third run
+---------
+
+Gate-level simulation failed in the first two runs for two causes outside the
+layout. The partition's gate-level runs simulate the top's RTL around the
+partition netlist, and from the all-ones start the egress's reservation check
+fired before the reset reached the egress:
+
+.. code-block:: text
+
+   [1000] %Error: ctr_egress.sv:261: Assertion failed in ctr_tb.dut.u_egress.assert_reservation
+
+The RTL's own checks now start after the first reset. The planted-fault run
+named its macro as ``u_part0.g_bank[5]``, while the flattened netlist calls it
+``u_part0.u_g_bank[5]...``, so no fault was planted and the expected fail bit
+never came. The pattern is now ``u_part0*g_bank[5]``, whose pieces must appear
+in order.
+
+The third run, on the same layout, gave ``SIGNOFF PASS ctr_part: 27 passed``,
+with the figures recorded in ``runs/signoff.csv``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup slack (ns)
+     - 0.0563
+   * - hold slack (ns)
+     - 0.0084
+   * - power, workload (mW)
+     - 49.8
+   * - die area (um2)
+     - 27,149
+   * - synthesized cells
+     - 20,944
+
+Not judged by this run: antenna rules (the kit has none), and the memories'
+layout, which the kit does not ship, so DRC and LVS see them as their LEF.

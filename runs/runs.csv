@@ -26,3 +26,5 @@ route-3,ctr_part,detailed route,51.7,0,5.7,0,0,26422,
 clock-7,ctr_top,clock tree,60,0,10,,,168940,
 route-4,ctr_top,detailed route,53,0,3,0,0,168940,
 signoff-2,ctr_part,signoff,56.3,0,8.4,0,0,26422,
+route-5,ctr_top,detailed route,41,0,10,0,0,168940,
+signoff-3,ctr_part,sign-off,56.3,0,8.4,0,0,27149,8bf03e3
