@@ -8,6 +8,7 @@ all: synth
 include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
+include scripts/targets.mk
 
 # SOURCES
 PKG := rtl/ctr_pkg.sv

@@ -1,0 +1,46 @@
+import argparse
+
+import netlist
+
+
+def read_figures(path):
+    figures = {}
+    with netlist.open_text(path) as file:
+        for line in file:
+            words = line.split()
+            if len(words) == 2:
+                figures[words[0]] = float(words[1])
+    if "standard_cell_w" not in figures:
+        netlist.fail(f"{path} gives no standard-cell power")
+    return figures
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--workload", required=True, help="power figures of the full-load window")
+    parser.add_argument("--quarter", required=True)
+    parser.add_argument("--idle", required=True)
+    parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
+    parser.add_argument("--quarter-limit", type=float, default=40.0, help="percent of full load")
+    parser.add_argument("--label", default="", help="netlist and parasitics, for the output")
+    options = parser.parse_args()
+
+    full = read_figures(options.workload)["standard_cell_w"]
+    if full <= 0.0:
+        netlist.fail("full-load standard-cell power is not positive")
+    print(f"INFO standard-cell power at full load {full * 1e3:.4f} mW {options.label}".rstrip())
+
+    status = 0
+    for name, path, limit in (("idle", options.idle, options.idle_limit),
+                              ("quarter-load", options.quarter, options.quarter_limit)):
+        power = read_figures(path)["standard_cell_w"]
+        ratio = 100.0 * power / full
+        verdict = "PASS" if ratio <= limit else "FAIL"
+        if verdict == "FAIL":
+            status = 1
+        print(f"{verdict} {name} power {ratio:.2f}% of full load ({power * 1e3:.4f} mW), limit <= {limit:g}%")
+    return status
+
+
+if __name__ == "__main__":
+    netlist.run(main)

@@ -1,0 +1,167 @@
+# SETTINGS
+# synth, or a layout stage whose build/<level>/<stage>.def exists (placed, routed)
+TARGET_STAGE ?= synth
+TARGET_DIR := $(BUILD)/targets/$(TARGET_STAGE)
+TARGET_PLATFORM := $(FLOW_HOME)/platforms/asap7
+TARGET_THREADS := 3
+TARGET_PERIOD := 1.0667
+TARGET_RUNS := workload quarter idle
+
+# Extracted parasitics of the top's own nets and of the partition, which is
+# read for every copy. A layout stage without them takes parasitics estimated
+# from placement, and the synthesized netlists take pin loads alone.
+TARGET_TOP_SPEF ?=
+TARGET_PART_SPEF ?=
+
+.PHONY: targets targets-gating targets-vt targets-macros targets-power targets-activity
+
+targets: targets-gating targets-vt targets-macros targets-power
+
+# NETLISTS
+# Each stage's netlists are copied or written into its own folder first, so
+# that every check reads the same netlists.
+TARGET_TOP_NETLIST := $(TARGET_DIR)/ctr_top.v
+TARGET_PART_NETLIST := $(TARGET_DIR)/ctr_part.v
+TARGET_NETLISTS := $(TARGET_PART_NETLIST) $(TARGET_TOP_NETLIST)
+
+# $(call layout_verilog,DEF,macro LEFs,netlist)
+define layout_verilog
+@mkdir -p $(dir $(3))
+PLATFORM_DIR=$(TARGET_PLATFORM) MACRO_LEFS="$(2)" DEF=$(1) NETLIST=$(3) \
+  openroad -no_init -exit -threads 1 scripts/layout_netlist.tcl > $(3).log 2>&1 \
+  || { tail -5 $(3).log; exit 1; }
+endef
+
+ifeq ($(TARGET_STAGE),synth)
+$(TARGET_DIR)/ctr_part.v: $(BUILD)/ctr_part/synth/ctr_part.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(TARGET_DIR)/ctr_top.v: $(BUILD)/ctr_top/synth/ctr_top.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+else
+$(TARGET_DIR)/ctr_part.v: $(BUILD)/ctr_part/$(TARGET_STAGE).def scripts/layout_netlist.tcl
+	$(call layout_verilog,$<,$(TARGET_PLATFORM)/lef/fakeram_256x128.lef,$@)
+
+$(TARGET_DIR)/ctr_top.v: $(BUILD)/ctr_top/$(TARGET_STAGE).def $(BUILD)/ctr_part/abstract/ctr_part.lef scripts/layout_netlist.tcl
+	$(call layout_verilog,$<,$(TARGET_PLATFORM)/lef/fakeram7_256x32.lef $(BUILD)/ctr_part/abstract/ctr_part.lef,$@)
+endif
+
+# $(call judge,output,command) prints the result, keeps it, and passes on the status.
+define judge
+@mkdir -p $(dir $(1))
+@$(2) > $(1); status=$$?; cat $(1); exit $$status
+endef
+
+# STRUCTURE
+targets-gating: $(TARGET_NETLISTS)
+	$(call judge,$(TARGET_DIR)/gating.txt,python3 scripts/gate_coverage.py --top ctr_top \
+	  --list $(TARGET_DIR)/ungated_flops.txt $(TARGET_NETLISTS))
+
+targets-vt: $(TARGET_NETLISTS)
+	$(call judge,$(TARGET_DIR)/vt.txt,python3 scripts/vt_share.py --top ctr_top $(TARGET_NETLISTS))
+
+# GATE-LEVEL SIMULATION
+# The kit has Verilog models for RVT cells only, so every cell is modelled
+# from its Liberty function, without delays, into the build folder.
+TARGET_SIM := $(TARGET_DIR)/sim
+TARGET_BENCH := $(wildcard tb/models/fakeram*.sv) model/ctr_model_pkg.sv tb/ctr_tb_pkg.sv tb/ctr_tb_if.sv \
+  tb/ctr_tb_env.sv tb/ctr_tb_test.sv tb/ctr_tb.sv tests/activity/ctr_activity.sv
+# The generated code is compiled without optimization, because that saves
+# more build time than the runs lose.
+TARGET_BUILD := verilator --binary --timing -Wno-fatal --timescale 1ns/1ps --trace-vcd --trace-underscore \
+  --build-jobs $(TARGET_THREADS) -MAKEFLAGS OPT_FAST=-O0
+
+$(BUILD)/targets/cells.v: scripts/cell_models.py scripts/netlist.py
+	@mkdir -p $(dir $@)
+	python3 scripts/cell_models.py --output $@
+
+$(TARGET_SIM)/obj/Vctr_activity: $(BUILD)/targets/cells.v $(TARGET_NETLISTS) $(TARGET_BENCH)
+	@mkdir -p $(TARGET_SIM)
+	@echo "building the gate-level testbench, log in $(TARGET_SIM)/build.log"
+	@$(TARGET_BUILD) --top-module ctr_activity -Mdir $(TARGET_SIM)/obj $(BUILD)/targets/cells.v \
+	  $(TARGET_NETLISTS) $(TARGET_BENCH) > $(TARGET_SIM)/build.log 2>&1 \
+	  || { tail -n 40 $(TARGET_SIM)/build.log; exit 1; }
+	@touch $@
+
+# Each run is dumped from 20 ns before its window, taken from the RTL run.
+# The gate-level run must pass the testbench, as the RTL run does.
+window_workload := power
+window_quarter := quarter
+window_idle := idle
+
+$(TARGET_SIM)/%.vcd: $(TARGET_SIM)/obj/Vctr_activity $(BENCH_DIR)/obj/Vctr_tb
+	@$(BENCH_DIR)/obj/Vctr_tb +test=$* +period_ns=$(TARGET_PERIOD) > $(TARGET_SIM)/$*.rtl.log 2>&1 \
+	  || { echo "RTL run $* failed"; exit 1; }
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$(window_$*)_start_ns" {print $$3 - 20}' $(TARGET_SIM)/$*.rtl.log); \
+	test -n "$$start" || { echo "RTL run $* gives no $(window_$*)_start_ns"; exit 1; }; \
+	echo "gate-level run $*, dump from $$start ns"; \
+	$(TARGET_SIM)/obj/Vctr_activity +test=$* +period_ns=$(TARGET_PERIOD) +vcd=$@ +dump_from_ns=$$start \
+	  > $(TARGET_SIM)/$*.log 2>&1; \
+	status=$$?; \
+	last=$$(grep -v -e '^- ' -e '^$$' $(TARGET_SIM)/$*.log | tail -n 1); \
+	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || \
+	   grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(TARGET_SIM)/$*.log; then \
+	  echo "gate-level run $* FAIL, see $(TARGET_SIM)/$*.log"; \
+	  grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(TARGET_SIM)/$*.log; \
+	  rm -f $@; exit 1; \
+	fi
+
+# The power tool annotates leaf pins only, so each pin of the netlists takes
+# the activity of its net in the window.
+$(TARGET_SIM)/%.saif: $(TARGET_SIM)/%.vcd $(TARGET_NETLISTS) scripts/activity.py
+	python3 scripts/activity.py --vcd $< --log $(TARGET_SIM)/$*.log --window $(window_$*) --saif $@ \
+	  $(TARGET_NETLISTS)
+
+targets-activity: $(addprefix $(TARGET_SIM)/,$(addsuffix .saif,$(TARGET_RUNS)))
+
+.SECONDARY: $(addprefix $(TARGET_SIM)/,$(addsuffix .vcd,$(TARGET_RUNS)) $(addsuffix .saif,$(TARGET_RUNS)))
+
+# MACRO ENABLES
+targets-macros: $(addprefix $(TARGET_SIM)/,$(addsuffix .vcd,$(TARGET_RUNS)))
+	@rm -f $(TARGET_DIR)/macros.txt
+	@status=0; \
+	for run in $(TARGET_RUNS); do \
+	  python3 scripts/macro_enables.py --vcd $(TARGET_SIM)/$$run.vcd --log $(TARGET_SIM)/$$run.log \
+	    --run $$run >> $(TARGET_DIR)/macros.txt || status=1; \
+	done; \
+	cat $(TARGET_DIR)/macros.txt; exit $$status
+
+# POWER
+# Standard-cell power of each window at the typical corner, then the ratios.
+ifneq ($(TARGET_STAGE),synth)
+ifeq ($(TARGET_TOP_SPEF)$(TARGET_PART_SPEF),)
+TARGET_TOP_SPEF := $(TARGET_DIR)/ctr_top.estimated.spef
+TARGET_PART_SPEF := $(TARGET_DIR)/ctr_part.estimated.spef
+TARGET_PARASITICS := parasitics estimated from placement
+endif
+endif
+TARGET_PARASITICS ?= $(if $(TARGET_TOP_SPEF),extracted parasitics,no parasitics)
+TARGET_SPEF := $(strip $(TARGET_TOP_SPEF) $(if $(TARGET_PART_SPEF),$(foreach part,0 1 2 3,u_part$(part)=$(TARGET_PART_SPEF))))
+TARGET_LABEL := on the $(TARGET_STAGE) netlists with $(TARGET_PARASITICS)
+
+# $(call estimate,DEF,macro LEFs,macro Liberty,SPEF)
+define estimate
+PLATFORM_DIR=$(TARGET_PLATFORM) MACRO_LEFS="$(2)" MACRO_LIBS="$(3)" DEF=$(1) SPEF=$(4) \
+  openroad -no_init -exit -threads 1 scripts/estimate_parasitics.tcl > $(4).log 2>&1 \
+  || { rm -f $(4); tail -5 $(4).log; exit 1; }
+endef
+
+$(TARGET_DIR)/ctr_part.estimated.spef: $(BUILD)/ctr_part/$(TARGET_STAGE).def scripts/estimate_parasitics.tcl
+	$(call estimate,$<,$(TARGET_PLATFORM)/lef/fakeram_256x128.lef,$(TARGET_PLATFORM)/lib/NLDM/fakeram_256x128.lib,$@)
+
+$(TARGET_DIR)/ctr_top.estimated.spef: $(BUILD)/ctr_top/$(TARGET_STAGE).def scripts/estimate_parasitics.tcl
+	$(call estimate,$<,$(TARGET_PLATFORM)/lef/fakeram7_256x32.lef $(BUILD)/ctr_part/abstract/ctr_part.lef,$(TARGET_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(BUILD)/ctr_part/abstract/ctr_part.lib,$@)
+
+$(TARGET_DIR)/power_%.txt: $(TARGET_SIM)/%.saif $(TARGET_NETLISTS) $(TARGET_TOP_SPEF) $(TARGET_PART_SPEF) scripts/power.tcl
+	PLATFORM_DIR=$(TARGET_PLATFORM) TOP=ctr_top NETLISTS="$(TARGET_NETLISTS)" SPEF="$(TARGET_SPEF)" \
+	  SAIF=$< SCOPE=ctr_activity/tb/dut PERIOD_NS=$(TARGET_PERIOD) ANNOTATED_MIN=99 OUTPUT=$@ \
+	  openroad -no_init -exit -threads 1 scripts/power.tcl > $@.log 2>&1 \
+	  || { rm -f $@; grep -h "^FAIL\|Error" $@.log; exit 1; }
+	@grep -h "^parasitics\|^activity annotated\|^standard-cell power" $@.log
+
+targets-power: $(addprefix $(TARGET_DIR)/power_,$(addsuffix .txt,$(TARGET_RUNS)))
+	$(call judge,$(TARGET_DIR)/power.txt,python3 scripts/power_ratios.py --label "$(TARGET_LABEL)" \
+	  --workload $(TARGET_DIR)/power_workload.txt --quarter $(TARGET_DIR)/power_quarter.txt \
+	  --idle $(TARGET_DIR)/power_idle.txt)
