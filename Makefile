@@ -187,8 +187,9 @@ flat-timing:
 	done
 
 # SIGN-OFF
-signoff: synth place
-	signoff run signoff/ctr_part.toml
-	signoff run signoff/ctr_top.toml
+# Every level from synthesis to GDS, the sign-off command on each, and the
+# project's own checks on the final layouts; scripts/signoff.sh counts them.
+signoff:
+	scripts/signoff.sh
 
 FORCE:

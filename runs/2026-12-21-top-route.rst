@@ -72,11 +72,25 @@ placed by the pin placer in a 4 um region on the centre line.
      - 0
      - 0
 
-The last run: global routing left 36 gcell edges above their adjusted capacity
-and none above their full capacity, no antenna violations, 766,973 um of wire
-and 531,479 vias. Repair at global routing inserted 6,510 buffers, nearly all
-on nets into or over the partitions, and 4,231 hold buffers, nearly all on
-scan inputs (see the clock record).
+The last run: global routing left 33 gcell edges above their adjusted capacity
+and none above their full capacity, no antenna violations. Repair at global
+routing inserted 6,457 buffers, nearly all on nets into or over the
+partitions, and 4,741 hold buffers, nearly all on scan inputs (see the clock
+record).
+
+The constraints are read a second time at global routing, with the clock
+tree built, so that the ports' reference register is picked on the routes'
+wires, and hold is repaired there with a 15 ps margin. The run before read
+them once, before any wire estimate: sign-off then found 13 ingress inputs short
+of hold at SS, the worst ``s_axis_tdata[191]`` at -12.1 ps, while the flow's
+own report showed +18.6 ps. With the second read, sign-off still found
+``s_axis_tdata`` inputs 7.9 ps short at SS. A 30 ps margin then added 11,630
+hold buffers, and a fresh session that reads the extracted parasitics before
+the constraints, as sign-off does, still read -13.0 ps, so the margin went back
+to 15 ps. The register that the ports count from is picked anew in each
+session, and the picks differ by tens of ps at SS, where the ingress registers
+sit on late leaves. This is open: the inputs need hold repair in a session
+that picks the reference as sign-off does, after extraction.
 
 .. list-table::
    :header-rows: 1
@@ -88,17 +102,14 @@ scan inputs (see the clock record).
      - FF hold (ps)
      - global skew SS / FF (ps)
    * - global route, estimated
-     - +109.1
-     - +24.9
-     - +355.8
-     - +10.6
+     - +91.3
+     - +27.7
+     - +337.9
+     - +15.0
      -
    * - routed, extracted
-     - +53.1
-     - +18.6
-     - +307.7
-     - +2.8
+     - +41.4
+     - +23.0
+     - +292.9
+     - +10.2
      - 82.0 / 53.1
-
-The fast corner's hold is 2.8 ps after extraction, against the 10 ps margin
-that repair kept on the estimate.

@@ -69,7 +69,7 @@ was cut to what its registers fill at this density.
    * - final, configuration 20 um, final partition views
      - 0.20
      - test, boundary, configuration
-     - +103
+     - +92
      - 9 of 43, at 0-30, 40-60 and 390-430 um
 
 Slack is at the slow corner with ideal clocks, from the placement estimate. An

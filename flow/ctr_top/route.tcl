@@ -1,5 +1,4 @@
 source flow/ctr_top/setup.tcl
-set clock_tree_built 1
 open_top_corners clocked $::env(SDC) $corners
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
@@ -13,11 +12,21 @@ set_global_routing_layer_adjustment $routing_layers $layer_adjustment
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 
 # repair on global routes
+# The port budgets count from the register nearest the mean clock arrival,
+# which is picked when the constraints are read. They are read a second time
+# once the routes give the wires, because a pick made on the tree's estimate
+# left input hold 12 ps short at sign-off.
 estimate_parasitics -global_routing
+set clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+estimate_parasitics -global_routing
+set route_hold_margin 15               ;# the reference register moves a little after extraction
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
