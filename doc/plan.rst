@@ -312,6 +312,36 @@ toward the north. Ingress pins are on the west edge and egress pins on the
 east edge, both at the mid channel. Signals route on M1 to M7, and M7 is the
 only top layer over the partitions.
 
+Outlines after the first synthesis
+----------------------------------
+
+The first synthesis gave the partition 14,362 um^2 of cells and macros. At
+54% that needs 26,597 um^2 of core, which at 1.6:1 is a core of 128.088 x
+206.28 um (764 rows, 54.4%), and with 1.08 um margins a die of 130.248 x
+208.44 um. The row count puts the upper row of macros flush with the core top
+on an M4 track, so that mirrored copies keep their M4 pins on the track grid.
+
+The top takes those partitions 2x2 with an 11.88 um mid channel (44 rows), a
+spine of 129.38 um and edge channels of about 1.1 um, which gives a die of
+392.04 x 430.92 um, a height over width of 1.099. The spine holds the top's
+cells at a placement density of 0.20, so that they spread over its length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - die (um)
+     - die area (um^2)
+     - core (um)
+   * - ``ctr_part``
+     - 130.248 x 208.44
+     - 27,149
+     - 128.088 x 206.28
+   * - ``ctr_top``
+     - 392.04 x 430.92
+     - 168,938
+     - 389.88 x 428.76
+
 Power
 -----
 
