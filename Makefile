@@ -186,6 +186,26 @@ flat-timing:
 	  grep -q '^FLAT PASS' $(FLAT_DIR)/$$run.log || { echo "flat timing $$run failed or did not finish"; exit 1; }; \
 	done
 
+# HAND-OFF
+# The views that chip integration takes, from the last build and the last
+# sign-off runs of both levels.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	cp $(BUILD)/ctr_top/ctr_top.gds $(HANDOFF_DIR)/
+	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/ctr_top.v
+	cp $(PART_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/ctr_part.v
+	for corner in SS TT FF; do \
+	  cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/ctr_top_$$corner.spef && \
+	  cp $(PART_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/ctr_part_$$corner.spef || exit 1; \
+	done
+	cp constraints/ctr_top.sdc constraints/ctr_top_func.sdc constraints/ctr_top_shift.sdc $(HANDOFF_DIR)/
+	cp $(BUILD)/ctr_part/views/ctr_part.lef $(BUILD)/ctr_part/views/ctr_part_ss.lib \
+	  $(BUILD)/ctr_part/views/ctr_part_tt.lib $(BUILD)/ctr_part/views/ctr_part_ff.lib $(HANDOFF_DIR)/
+	ls -l $(HANDOFF_DIR)
+
 # SIGN-OFF
 # Every level from synthesis to GDS, the sign-off command on each, and the
 # project's own checks on the final layouts; scripts/signoff.sh counts them.
