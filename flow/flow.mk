@@ -188,10 +188,11 @@ TOP_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PART_DIR)/views/ctr_part.gds
 TOP_GDS := $(TOP_DIR)/ctr_top.gds
 
-.PHONY: clock-top route-top gds-top power-sources-top
+.PHONY: clock-top route-top eco-top gds-top power-sources-top
 
 clock-top: $(TOP_DIR)/clocked.odb
 route-top: $(TOP_DIR)/route.done
+eco-top: $(TOP_DIR)/eco.done
 gds-top: $(TOP_GDS)
 
 $(TOP_DIR)/clock.sha256: $(TOP_DIR)/place.sha256 FORCE
@@ -211,13 +212,23 @@ $(TOP_DIR)/route.done: $(TOP_DIR)/route.sha256 $(TOP_DIR)/clocked.odb
 	grep -h "^global skew \|^timing \|^route markers" $(TOP_DIR)/route.log
 	touch $@
 
+# The ECO starts again from the routed database and writes the final database
+# and DEF over those of the routing stage.
+$(TOP_DIR)/eco.sha256: $(TOP_DIR)/route.sha256 FORCE
+	$(call stamp,$@,$(PNR_VERSION),$< flow/ctr_top/eco.tcl)
+
+$(TOP_DIR)/eco.done: $(TOP_DIR)/eco.sha256 $(TOP_DIR)/route.done
+	$(call layout,flow/ctr_top/eco.tcl,$(TOP_ENV),$(TOP_DIR)/eco.log)
+	grep -h "^eco: \|^global skew \|^timing \|^route markers" $(TOP_DIR)/eco.log
+	touch $@
+
 # The GDS is merged in KLayout from the final DEF, the cells' GDS and the
 # partition's GDS. The linear memories have no layout in the kit and stay
 # empty cells.
-$(TOP_DIR)/gds.sha256: $(TOP_DIR)/route.sha256 FORCE
+$(TOP_DIR)/gds.sha256: $(TOP_DIR)/eco.sha256 FORCE
 	$(call stamp,$@,$(PLATFORM_DIR),$< $(TOP_LEFS) $(PART_DIR)/views/ctr_part.gds)
 
-$(TOP_GDS): $(TOP_DIR)/gds.sha256 $(TOP_DIR)/route.done
+$(TOP_GDS): $(TOP_DIR)/gds.sha256 $(TOP_DIR)/eco.done
 	python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --output $(TOP_DIR)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(TOP_DIR)
 	GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=ctr_top -rd in_def=$(TOP_DIR)/final.def \
@@ -228,7 +239,7 @@ $(TOP_GDS): $(TOP_DIR)/gds.sha256 $(TOP_DIR)/route.done
 
 # The drop analysis feeds points on the M9 straps under each bump pad. The
 # list is written here and copied into the sign-off configuration.
-power-sources-top: $(TOP_DIR)/route.done
+power-sources-top: $(TOP_DIR)/eco.done
 	DEF=$(TOP_DIR)/final.def BUMPS=$(TOP_DIR)/reports/bumps.txt OUTPUT=$(TOP_DIR)/reports/power_sources.toml \
 	  PLATFORM_DIR=$(PLATFORM_DIR) $(OPENROAD) flow/ctr_top/power_sources.tcl
 

@@ -29,3 +29,5 @@ signoff-2,ctr_part,signoff,56.3,0,8.4,0,0,26422,
 route-5,ctr_top,detailed route,41,0,10,0,0,168940,
 signoff-3,ctr_part,sign-off,56.3,0,8.4,0,0,27149,8bf03e3
 signoff-1,ctr_top,signoff,106,,-8,,,168940,
+route-6,ctr_top,detailed route,20,0,7,0,0,168940,
+eco-1,ctr_top,eco,13,0,15,0,0,168940,

@@ -1,0 +1,72 @@
+source flow/ctr_top/setup.tcl
+open_top_corners routed $::env(SDC) $corners
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $routing_layers -clock $clock_layers
+
+# ROUTED TIMING
+# The port budgets count from the register nearest the mean clock arrival.
+# The constraints are read again on the extracted wires, so that the repair
+# takes the same reference register as sign-off.
+extract_for_timing $build_dir/routed.spef
+set clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+if {[info exists ::core] && [lindex $::core end-1] eq "-reference_pin"} {
+  puts "eco: core budgets from [get_full_name [lindex $::core end]]"
+}
+report_corner_timing $corners
+
+# ECO
+set block [ord::get_db_block]
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0
+set eco_hold_margin 15
+repair_timing -hold -hold_margin $eco_hold_margin
+
+# Cells that the repair neither added nor resized are locked, so that
+# detailed placement moves only the new and resized ones.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name] || [dict get $masters $name] ne [[$inst getMaster] getName]} {
+    continue
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [expr {[llength [$block getInsts]] - [dict size $masters]}] cells added, [llength $locked] locked"
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement
+global_route -end_incremental
+
+set route_report $build_dir/reports/eco_drc.rpt
+detailed_route -output_drc $route_report -verbose 1
+
+# FILL
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+filler_placement $fill_cells
+global_connect
+check_placement
+
+save_stage final
+
+# FINAL TIMING
+extract_for_timing $build_dir/final.spef
+report_corner_timing $corners
+report_clock_tree $corners
+check_global_skew [clock_groups] $corners $global_skew
+check_route_report $route_report
