@@ -27,7 +27,9 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-repair_design
+# Sign-off found scan-enable pins 0.26 ps over the slew limit at SS, so the
+# repair keeps a margin on slew and capacitance.
+repair_design -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin 0
 set eco_hold_margin 15
 repair_timing -hold -hold_margin $eco_hold_margin
