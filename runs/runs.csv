@@ -31,3 +31,4 @@ signoff-3,ctr_part,sign-off,56.3,0,8.4,0,0,27149,8bf03e3
 signoff-1,ctr_top,signoff,106,,-8,,,168940,
 route-6,ctr_top,detailed route,20,0,7,0,0,168940,
 eco-1,ctr_top,eco,13,0,15,0,0,168940,
+signoff-2,ctr_top,signoff,25,,13,,,168940,

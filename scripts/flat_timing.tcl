@@ -45,10 +45,18 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
 # GLOBAL SKEW
-# Every register and memory clock pin of the mode's main clock, the
-# partitions' own included. The slow corner is read at its late arrival and
-# the fast one at its early arrival.
-set clock [dict get {func core_clk shift scan_clk} $mode]
+# Every register and memory clock pin of core_clk, the partitions' own
+# included. The slow corner is read at its late arrival and the fast one at
+# its early arrival. The timer passes no edge through a clock gate whose test
+# enable is held at 1, so shift mode has no arrivals behind the gates, and its
+# skew and gated paths are left to each level's own sign-off run.
+if {$mode ne "func"} {
+  puts [format "FLAT %s %s setup_wns %.1f ps (registers behind clock gates untimed)" $mode $corner $setup]
+  puts [format "FLAT %s %s hold_wns %.1f ps (registers behind clock gates untimed)" $mode $corner $hold]
+  puts "FLAT FAIL shift mode cannot be timed flat behind the clock gates"
+  exit 1
+}
+set clock core_clk
 set property [dict get {SS arrival_max_rise FF arrival_min_rise} $corner]
 set arrivals {}
 foreach pin [all_registers -clock $clock -clock_pins] {

@@ -11,8 +11,8 @@ hardened partition (`ctr_part`): about 125,000 cells and 40 SRAM macros.
 ![Placed top: four partitions around the spine](doc/ctr_top_placed.png)
 
 **Status: not signed off.** `ctr_part` passes sign-off. `ctr_top` is routed
-and has its GDS, and the items that it still misses stand in `signoff/pending`
-with their figures.
+and has its GDS; its last whole sign-off run ended before DRC, drop and
+routing reported, and those items and its misses stand in `signoff/pending`.
 
 RTL freeze: commit `8bf03e3`. Later RTL changes need a reason from a report, a
 review or a failing test.
@@ -26,20 +26,24 @@ review or a failing test.
 | `ctr_part` sign-off | SIGNOFF PASS | PASS, 27 checks | runs/2026-12-21-part-signoff.rst |
 | `ctr_part` setup at SS, hold at FF | not negative | +56.3 ps, +8.4 ps | same run |
 | `ctr_part` static drop | 0.5% | 0.33% VDD, 0.35% VSS | same run |
-| `ctr_top` sign-off | SIGNOFF PASS | see `signoff/pending` | runs/2026-12-21-top-signoff.rst |
-| global skew, both levels | at most 100 ps | 82.0 ps SS, 53.1 ps FF (top flow, partition by its view) | runs/2026-12-21-top-clock.rst |
-| flops behind clock gates | at least 95% | 99.61% | `make targets`, placed netlists |
-| SLVT share | at most 25% | 3.24% of instances | `make targets`, placed netlists |
-| idle standard-cell power | at most 15% of full load | 0.25% | `make targets`, placed netlists, estimated parasitics |
-| quarter-load standard-cell power | at most 40% of full load | 29.9% | same |
+| `ctr_top` sign-off | SIGNOFF PASS | not signed off: see `signoff/pending` | runs/2026-12-21-top-full-signoff.rst |
+| `ctr_top` setup at SS, hold at FF | not negative | +25.0 ps, +13.2 ps (before the slew margin) | same record |
+| global skew, flat over both levels | at most 100 ps | 66.6 ps SS, 48.0 ps FF (22,903 clock pins) | `make flat-timing`, runs/2026-12-21-top-full-signoff.rst |
+| flat setup at SS, hold at FF, functional mode | not negative | +34.9 ps, +8.4 ps | same |
+| flops behind clock gates | at least 95% | 99.61% | `make targets`, final netlists |
+| SLVT share | at most 25% | 2.63% of instances | `make targets`, final netlists |
+| idle standard-cell power | at most 15% of full load | 0.74% | `make targets`, final netlists, extracted parasitics |
+| quarter-load standard-cell power | at most 40% of full load | 37.5% | same (full load 78.3 mW of standard cells) |
 | macros enabled in idle cycles, banks enabled without a read | none | none | same |
-| scan chains | at most 300 flops, within 10% | 103 chains of 221 to 223 | `make scan-shift`, placed databases |
-| cells, `ctr_part` / `ctr_top` own | ceilings 54,000 / 34,000 | 20,944 / 29,314 (synthesis) | doc/plan.rst |
+| scan chains | at most 300 flops, within 10% | 103 chains of 221 to 223 | `make scan-shift`, final databases |
+| no control output unknown after reset | none | none, RTL and final netlists | `make xcheck`, `make xcheck-netlist` |
+| cells, `ctr_part` / `ctr_top` own | ceilings 54,000 / 34,000 | 20,944 / 29,292 (synthesis) | sign-off `size` |
 
-The power figures rest on the macros' typical-only views and on parasitics
-estimated from placement, so they are estimates. The figures of the routed
-netlists come from `make signoff`, which had not finished on the top when this
-table was written.
+Figures are from commits `9718627` (partition) and `b6b44e0` (top) and the
+runs recorded under `runs/`. The power figures rest on the macros'
+typical-only views, so they are estimates, and the top's parasitics for them
+come from the flow's own extraction with the partition's from its sign-off
+run.
 
 ## Documents
 
@@ -86,6 +90,10 @@ content of its inputs changes, never on a date.
 
 ## Open
 
-- `ctr_top` sign-off items in `signoff/pending`.
+- `ctr_top` sign-off items in `signoff/pending`: its last whole run ended
+  before DRC, drop and routing reported, and the slew fix awaits a timing run.
+- Flat shift-mode timing: the timer passes no edge through clock gates held
+  open by `test_mode`, so shift mode rests on each level's own sign-off run.
+- The top's own abstract and timing model are not written yet.
 - The memories have typical-only views and no layout in the kit, so their
   timing and power are estimates and DRC and LVS see them as their LEF.
