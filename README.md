@@ -39,8 +39,9 @@ review or a failing test.
 | no control output unknown after reset | none | none, RTL and final netlists | `make xcheck`, `make xcheck-netlist` |
 | cells, `ctr_part` / `ctr_top` own | ceilings 54,000 / 34,000 | 20,944 / 29,292 (synthesis) | sign-off `size` |
 
-Figures are from commits `9718627` (partition) and `b6b44e0` (top) and the
-runs recorded under `runs/`. The power figures rest on the macros'
+Figures are from commit `9718627` for the partition, `b6b44e0` for the top's
+sign-off items, scan, reset and target checks, and `65feced` (the ECO with a
+slew margin) for flat timing, as recorded under `runs/`. The power figures rest on the macros'
 typical-only views, so they are estimates, and the top's parasitics for them
 come from the flow's own extraction with the partition's from its sign-off
 run.
