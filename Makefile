@@ -192,7 +192,7 @@ flat-timing:
 HANDOFF_DIR := $(BUILD)/handoff
 
 .PHONY: handoff
-handoff:
+handoff: views-top
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
 	cp $(BUILD)/ctr_top/ctr_top.gds $(HANDOFF_DIR)/
 	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/ctr_top.v
@@ -204,6 +204,8 @@ handoff:
 	cp constraints/ctr_top.sdc constraints/ctr_top_func.sdc constraints/ctr_top_shift.sdc $(HANDOFF_DIR)/
 	cp $(BUILD)/ctr_part/views/ctr_part.lef $(BUILD)/ctr_part/views/ctr_part_ss.lib \
 	  $(BUILD)/ctr_part/views/ctr_part_tt.lib $(BUILD)/ctr_part/views/ctr_part_ff.lib $(HANDOFF_DIR)/
+	cp $(BUILD)/ctr_top/views/ctr_top.lef $(BUILD)/ctr_top/views/ctr_top_ss.lib \
+	  $(BUILD)/ctr_top/views/ctr_top_tt.lib $(BUILD)/ctr_top/views/ctr_top_ff.lib $(HANDOFF_DIR)/
 	ls -l $(HANDOFF_DIR)
 
 # SIGN-OFF

@@ -33,9 +33,19 @@ Views
    * - partition abstract and timing
      - ``ctr_part.lef``, ``ctr_part_ss.lib``, ``ctr_part_tt.lib``, ``ctr_part_ff.lib``
      - the partition's view stage, one corner a session
+   * - block abstract and timing
+     - ``ctr_top.lef``, ``ctr_top_ss.lib``, ``ctr_top_tt.lib``, ``ctr_top_ff.lib``
+     - the top's view stage (``make views-top``), one corner a session, each
+       with the partitions' view of the same corner
 
-The top's own abstract and timing model are not written yet, so the chip
-level needs the netlists and parasitics above for now.
+The timing views leave out the driving cell that the block's constraints put
+on its inputs, so the chip's own drivers count once. They leave out the path
+exceptions that name a pin or cell inside the block (the timer warns that the
+model may then be too tight), and they hold the functional clock only. The
+clock's insertion delay, as the mean arrival at the registers, is 419.0 ps at
+SS, 313.7 ps at TT and 253.5 ps at FF (view stage logs of the layout at the
+commit that the README names). The netlists and parasitics above serve flat
+timing at the chip level.
 
 Placement
 ---------

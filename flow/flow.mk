@@ -237,6 +237,28 @@ $(TOP_GDS): $(TOP_DIR)/gds.sha256 $(TOP_DIR)/eco.done
 	  || { tail -20 $(TOP_DIR)/gds.log; rm -f $@; exit 1; }
 	! grep -h "ERROR" $(TOP_DIR)/gds.log || { rm -f $@; exit 1; }
 
+# TOP VIEWS
+# For chip integration: an abstract and a timing view of the final top for
+# each corner, each corner in a session of its own.
+TOP_VIEWS := $(TOP_DIR)/views
+TOP_CORNERS := ss tt ff
+
+.PHONY: views-top
+views-top: $(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/ctr_top_$(corner).lib) $(TOP_VIEWS)/ctr_top.lef
+
+$(TOP_DIR)/views.sha256: $(TOP_DIR)/eco.sha256 FORCE
+	$(call stamp,$@,$(PNR_VERSION),$< $(TOP_PART_VIEWS) flow/ctr_top/views.tcl flow/ctr_top/abstract_view.tcl)
+
+$(TOP_VIEWS)/ctr_top_ss.lib: VIEW_CORNER := slow
+$(TOP_VIEWS)/ctr_top_tt.lib: VIEW_CORNER := typical
+$(TOP_VIEWS)/ctr_top_ff.lib: VIEW_CORNER := fast
+$(TOP_VIEWS)/ctr_top_%.lib: $(TOP_DIR)/views.sha256 $(TOP_DIR)/eco.done
+	$(call layout,flow/ctr_top/views.tcl,$(TOP_ENV) VIEW_CORNER=$(VIEW_CORNER),$(TOP_DIR)/views_$*.log)
+	grep -h "^insertion delay" $(TOP_DIR)/views_$*.log
+
+$(TOP_VIEWS)/ctr_top.lef: $(TOP_DIR)/views.sha256 $(TOP_DIR)/eco.done
+	$(call layout,flow/ctr_top/abstract_view.tcl,$(TOP_ENV),$(TOP_DIR)/abstract_view.log)
+
 # The drop analysis feeds points on the M9 straps under each bump pad. The
 # list is written here and copied into the sign-off configuration.
 power-sources-top: $(TOP_DIR)/eco.done
