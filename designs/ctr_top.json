@@ -79,7 +79,7 @@
       "+test=backpressure",
       "+test=malformed",
       "+test=window",
-      "+test=bist_fault +stuck_macro=u_part0*g_bank[5] +stuck_word=147 +stuck_bit=93"
+      "+test=bist_fault +stuck_macro=u_part0*g_bank[5] +stuck_word=147 +stuck_bit=93 +address_fault_macro=g_bank[2] +address_fault_word=200 +address_fault_also=61"
     ]
   },
   "spec": "doc/interface.rst",
