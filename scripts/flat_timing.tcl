@@ -34,8 +34,16 @@ foreach partition $partitions {
 }
 
 # CONSTRAINTS
+# In shift mode the timer passes no edge through a clock gate whose test
+# enable is held at 1, which would leave every register behind the gates
+# untimed. The test enables of the gates come from test_mode, so shift mode is
+# timed with test_mode left free: both of its values are timed, a superset of
+# shift mode, while scan_en stays at 1 and selects every scan path.
 set ::clock_tree_built 1
 read_sdc constraints/ctr_top_$mode.sdc
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports test_mode]
+}
 set_propagated_clock [all_clocks]
 
 # SLACK
@@ -45,18 +53,11 @@ report_checks -path_delay max -group_path_count 3 -format end
 report_checks -path_delay min -group_path_count 3 -format end
 
 # GLOBAL SKEW
-# Every register and memory clock pin of core_clk, the partitions' own
-# included. The slow corner is read at its late arrival and the fast one at
-# its early arrival. The timer passes no edge through a clock gate whose test
-# enable is held at 1, so shift mode has no arrivals behind the gates, and its
-# skew and gated paths are left to each level's own sign-off run.
-if {$mode ne "func"} {
-  puts [format "FLAT %s %s setup_wns %.1f ps (registers behind clock gates untimed)" $mode $corner $setup]
-  puts [format "FLAT %s %s hold_wns %.1f ps (registers behind clock gates untimed)" $mode $corner $hold]
-  puts "FLAT FAIL shift mode cannot be timed flat behind the clock gates"
-  exit 1
-}
-set clock core_clk
+# Every register and memory clock pin of the mode's clock, the partitions'
+# own included. The slow corner is read at its late arrival and the fast one
+# at its early arrival. Every clock pin must have an arrival, which shows that
+# no register is left untimed; the skew limit is for core_clk.
+set clock [dict get {func core_clk shift scan_clk} $mode]
 set property [dict get {SS arrival_max_rise FF arrival_min_rise} $corner]
 set arrivals {}
 foreach pin [all_registers -clock $clock -clock_pins] {
@@ -83,8 +84,13 @@ set limit_skew 100.0
 set failed 0
 puts [format "FLAT %s %s setup_wns %.1f ps" $mode $corner $setup]
 puts [format "FLAT %s %s hold_wns %.1f ps" $mode $corner $hold]
-puts [format "FLAT %s %s global_skew %.1f ps over %d clock pins (limit %.0f)" \
-  $mode $corner $skew $pin_count $limit_skew]
+if {$mode eq "func"} {
+  puts [format "FLAT %s %s global_skew %.1f ps over %d clock pins (limit %.0f)" \
+    $mode $corner $skew $pin_count $limit_skew]
+} else {
+  puts [format "FLAT %s %s global_skew %.1f ps over %d clock pins (no limit in shift mode)" \
+    $mode $corner $skew $pin_count]
+}
 if {$setup < 0 || $hold < 0} {
   set failed 1
 }
