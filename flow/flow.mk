@@ -224,8 +224,9 @@ $(TOP_DIR)/eco.done: $(TOP_DIR)/eco.sha256 $(TOP_DIR)/route.done
 
 # The GDS is merged in KLayout from the final DEF, the cells' GDS and the
 # partition's GDS. The linear memories have no layout in the kit and stay
-# empty cells.
-$(TOP_DIR)/gds.sha256: $(TOP_DIR)/eco.sha256 FORCE
+# empty cells. The stamp waits for the ECO, since the floorplan stage writes
+# the partition's LEF copy that it reads.
+$(TOP_DIR)/gds.sha256: $(TOP_DIR)/eco.sha256 FORCE | $(TOP_DIR)/eco.done
 	$(call stamp,$@,$(PLATFORM_DIR),$< $(TOP_LEFS) $(PART_DIR)/views/ctr_part.gds)
 
 $(TOP_GDS): $(TOP_DIR)/gds.sha256 $(TOP_DIR)/eco.done
