@@ -13,7 +13,7 @@ ctr_part,excepted_endpoints,0
 ctr_part,exceptions,4
 ctr_part,hold_slack_ns,0.008404
 ctr_part,period_ns,1.0667
-ctr_part,power_mw,49.7736
+ctr_part,power_mw,49.7737
 ctr_part,setup_slack_ns,0.056295
 ctr_part,synth_cells,20944
 ctr_part,timed_endpoints,17252
