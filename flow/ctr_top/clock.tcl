@@ -164,8 +164,13 @@ while {[llength $nets] > 0} {
     }
   }
 }
+# The TAP's clock gets a tree of its own too: sign-off found the tck port
+# driving its registers with no buffer between, over the clock slew limit.
+set tck_net [[$block findBTerm tck] getNet]
+lappend tree_nets [$tck_net getName]
 puts "register trees on [llength $tree_nets] nets"
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+set_max_transition $clock_slew [get_clocks tck] -clock_path
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
 
 # Each memory joins the nearest leaf of the spine's own tree, never one behind

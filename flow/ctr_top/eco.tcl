@@ -27,9 +27,52 @@ foreach inst [$block getInsts] {
 }
 
 global_route -start_incremental
-# Sign-off found scan-enable pins 0.26 ps over the slew limit at SS, so the
-# repair keeps a margin on slew and capacitance.
+
+# PORT BUFFERS
+# Placement buffers the ports, but leaves out trst_n, which only the TAP's
+# asynchronous resets read, and sign-off found it meeting logic with no
+# buffer. Every input port other than a clock source whose net reaches a cell
+# other than a buffer gets one ahead of its loads.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+foreach port [get_ports -filter "direction == input"] {
+  set name [get_full_name $port]
+  if {$name in $clock_ports} {
+    continue
+  }
+  set net [get_nets -of_objects $port]
+  set loads [get_pins -of_objects $net -filter "direction == input"]
+  set bare [lmap pin $loads {
+    set cell [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match BUF* $cell]} continue
+    set cell
+  }]
+  if {[llength $bare]} {
+    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_port
+    puts "eco: port buffer on $name ahead of [llength $loads] loads"
+  }
+}
+
+# ELECTRICAL REPAIR
+# The constraints hold scan_en and test_mode constant in each mode, and the
+# timer then computes no slew on the nets behind them; sign-off still judges
+# those pins and found scan-enable pins 0.26 ps over the slew limit at SS. The
+# repair runs with both inputs free and keeps a margin on slew and
+# capacitance; the case analysis of the constraints is then set again.
+set test_inputs [get_ports {scan_en test_mode}]
+unset_case_analysis $test_inputs
 repair_design -slew_margin 5 -cap_margin 5
+set sdc_file [open $::env(SDC)]
+foreach line [split [read $sdc_file] \n] {
+  if {[regexp {^\s*set_case_analysis\s} $line]} {
+    eval $line
+  }
+}
+close $sdc_file
 repair_timing -setup -setup_margin 0
 set eco_hold_margin 15
 repair_timing -hold -hold_margin $eco_hold_margin
