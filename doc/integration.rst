@@ -42,8 +42,8 @@ The timing views leave out the driving cell that the block's constraints put
 on its inputs, so the chip's own drivers count once. They leave out the path
 exceptions that name a pin or cell inside the block (the timer warns that the
 model may then be too tight), and they hold the functional clock only. The
-clock's insertion delay, as the mean arrival at the registers, is 419.0 ps at
-SS, 313.7 ps at TT and 253.5 ps at FF (view stage logs of the layout at the
+clock's insertion delay, as the mean arrival at the registers, is 418.2 ps at
+SS, 313.2 ps at TT and 253.2 ps at FF (view stage logs of the layout at the
 commit that the README names). The netlists and parasitics above serve flat
 timing at the chip level.
 
