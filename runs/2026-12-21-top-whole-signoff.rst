@@ -97,3 +97,69 @@ anything but a buffer: ``trst_n`` and ``test_mode``.
 With both fixes the ECO stage reported +42.4 ps setup at SS, +30.2 ps hold
 at SS and +15.0 ps hold at FF, global skew 77.8 ps at SS and 43.7 ps at FF,
 and 0 router markers. The next whole run judges that layout.
+
+Second whole run: SIGNOFF PASS
+------------------------------
+
+The layout of commit ``5c43479`` (the tree on ``tck``, the port buffers and
+the electrical repair with the test inputs free) was checked whole with
+``signoff run signoff/ctr_top.toml -j 8 --record``, against a pending list
+that held only the flat shift-mode row. It finished in 5,434 s of wall time:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 2686 s
+   PASS  slack        48 of 48 items passed, 2688 s
+   PASS  drc          3 of 3 items passed, 3657 s
+   PASS  ir           2 of 2 items passed, 4161 s
+   PASS  clocks       16 of 16 items passed, 4916 s
+   PASS  routing      5 of 5 items passed, 5434 s
+   SIGNOFF PASS ctr_top: 30 passed; not applicable: frozen, antenna, rebuilt, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - setup at SS, functional / shift
+     - +64.9 ps / +898.8 ps
+   * - hold at FF, functional / shift
+     - +14.1 ps / +14.1 ps
+   * - hold at SS, setup and hold at TT (functional)
+     - +28.8 ps; +246.5 ps and +20.3 ps
+   * - clock skew, port skew at SS
+     - 65.97 ps, 20.4 ps (at most 53.3)
+   * - worst slew, signal / clock at TT
+     - 254.1 ps at SS (at most 320) / 51.0 ps (at most 60)
+   * - drop, VDD / VSS
+     - 1.34% / 1.06% (at most 1.9%)
+   * - DRC
+     - 0 violations, 258 rules, 352 of 1,760 windows
+   * - routing
+     - 0 opens, 0 shorts, 0 rule violations
+   * - mutants, all / control
+     - 29 of 30 / 20 of 20 (survivor 10)
+   * - lines, branches
+     - 99.3%, 96.9%
+   * - power at full load
+     - 240.96 mW, the partitions at 49.77 mW each
+
+The own checks on this layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make flat-timing``
+     - FLAT PASS in all four runs: functional setup +56.3 ps at SS, hold
+       +8.4 ps at FF, global skew 65.8 ps at SS and 47.4 ps at FF over 22,903
+       clock pins; shift setup +898.8 ps at SS, hold +8.4 ps at FF
+   * - ``make scan-shift`` on the final databases
+     - SCAN PASS, 16 chains of the partition and 103 of the top
+   * - ``make xcheck``, ``make xcheck-netlist`` on the sign-off netlists
+     - XCHECK PASS, 0 unknown outputs in 19 egress beats, both
+   * - ``make targets`` on the final netlists and sign-off extraction
+     - gated flops 99.61%; SLVT 2.82% of instances; idle 0.76% and quarter
+       load 37.54% of full load (78.18 mW of standard cells); no macro
+       enable in an idle cycle or without a read

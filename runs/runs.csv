@@ -32,3 +32,6 @@ signoff-1,ctr_top,signoff,106,,-8,,,168940,
 route-6,ctr_top,detailed route,20,0,7,0,0,168940,
 eco-1,ctr_top,eco,13,0,15,0,0,168940,
 signoff-2,ctr_top,signoff,25,,13,,,168940,
+clock-8,ctr_top,clock tree,82.8,0,10.0,,,168940,5c43479
+eco-2,ctr_top,eco,42.4,0,15.0,0,0,168940,5c43479
+signoff-3,ctr_top,sign-off,64.9,0,14.1,0,0,168940,5c43479

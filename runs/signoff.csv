@@ -25,16 +25,16 @@ ctr_top,bench_power_end_ns,13947.3
 ctr_top,bench_power_start_ns,11947.7
 ctr_top,bench_quarter_end_ns,13660.3
 ctr_top,bench_quarter_start_ns,11660.7
-ctr_top,cell_area_um2,8502.52
+ctr_top,cell_area_um2,8519.88
 ctr_top,core_area_um2,55474.7
 ctr_top,die_area_um2,168938
 ctr_top,excepted_endpoints,184
 ctr_top,exceptions,12
-ctr_top,hold_slack_ns,0.013249
+ctr_top,hold_slack_ns,0.014076
 ctr_top,max_delays_ns,3.0667
 ctr_top,period_ns,1.0667
-ctr_top,power_mw,240.906
-ctr_top,setup_slack_ns,0.034878
+ctr_top,power_mw,240.956
+ctr_top,setup_slack_ns,0.064944
 ctr_top,synth_cells,29280
 ctr_top,timed_endpoints,39072
-ctr_top,wire_length_um,826734
+ctr_top,wire_length_um,827326
