@@ -163,3 +163,7 @@ The own checks on this layout:
      - gated flops 99.61%; SLVT 2.82% of instances; idle 0.76% and quarter
        load 37.54% of full load (78.18 mW of standard cells); no macro
        enable in an idle cycle or without a read
+
+In the power runs the timer found 1,178 drivers without parasitics and 1,008
+only partly annotated, of 175,647 nets; the script allows 1% unannotated.
+Which nets these are was not read in this run.
