@@ -28,7 +28,7 @@ step() {
 # BUILD
 step synthesis make synth
 step partition-layout make gds-part views-part
-step top-layout make gds-top
+step top-layout make gds-top views-top
 
 # SIGN-OFF
 # One whole run at a time: the partition first, since the top's levels check
@@ -42,6 +42,7 @@ step reset-xcheck-netlist make xcheck-netlist \
   XCHECK_TOP_NETLIST=build/signoff/ctr_top/layout/final.v \
   XCHECK_PART_NETLIST=build/signoff/ctr_part/layout/final.v
 step scan-shift make scan-shift SCAN_PART_DB=build/ctr_part/final.odb SCAN_TOP_DB=build/ctr_top/final.odb
+step floorplan-rules make check-floorplan
 step flat-timing make flat-timing
 step targets make targets TARGET_STAGE=final \
   TARGET_TOP_SPEF=build/signoff/ctr_top/parasitics/TT.spef \
