@@ -239,7 +239,9 @@ slack. An H-tree from the gate feeds the four partition ``clk`` pins, which
 sit near the centre so that the top's wires to them match, and the spine's own
 tree. The top's registers are delayed to match the partitions' internal
 insertion delay. Global skew over every ``core_clk`` flop and macro clock pin
-is held to 100 ps.
+is held to 100 ps. ``tck`` gets a small tree of its own from a root buffer
+near its pin to the TAP's 60 clock pins, under the same 60 ps clock slew
+limit, and ``trst_n`` reaches the TAP's reset flops through a port buffer.
 
 The ungated flops are the idle controller, the reset synchronizer and
 stretcher and the synchronizer of the memory test request. Every core flop
