@@ -167,3 +167,12 @@ The own checks on this layout:
 In the power runs the timer found 1,178 drivers without parasitics and 1,008
 only partly annotated, of 175,647 nets; the script allows 1% unannotated.
 Which nets these are was not read in this run.
+
+Continuous integration
+----------------------
+
+The test command ran as CI runs it (``.ci/run``) in a fresh clone of commit
+``adb1704`` with an empty home folder and no build folder: 8 steps passed, 0
+failed (the testbench, coverage and mutants of both levels in 179 s and
+291 s, the model's own test, synthesis, the partition's global placement and
+its equivalence to the RTL, and the early constraint checks of both levels).
