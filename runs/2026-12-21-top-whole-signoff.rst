@@ -176,3 +176,17 @@ The test command ran as CI runs it (``.ci/run``) in a fresh clone of commit
 failed (the testbench, coverage and mutants of both levels in 179 s and
 291 s, the model's own test, synthesis, the partition's global placement and
 its equivalence to the RTL, and the early constraint checks of both levels).
+
+Flat timing on a bad input
+--------------------------
+
+Shift mode is now timed flat with ``test_mode`` free, and the script fails
+when any clock pin of the mode's clock has no arrival. To see that check
+fail, the script ran at SS in shift mode from a scratch folder whose copy of
+the shift-mode constraints also held every clock gate's test-enable pin at 1
+by case analysis, which freeing the port does not undo. It stopped with exit
+code 1:
+
+.. code-block:: text
+
+   FLAT FAIL 22873 of 22903 clock pins have no arrival
