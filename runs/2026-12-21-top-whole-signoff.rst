@@ -190,3 +190,28 @@ code 1:
 .. code-block:: text
 
    FLAT FAIL 22873 of 22903 clock pins have no arrival
+
+make signoff in a fresh clone
+-----------------------------
+
+``make signoff`` ran in a fresh clone of commit ``e7f5a26`` with an empty
+home folder and no build folder. Its steps, in order:
+
+.. code-block:: text
+
+   PASS synthesis                   10 s
+   PASS partition-layout            53 s
+   PASS top-layout                 177 s
+   PASS signoff-part               768 s
+   PASS signoff-top               5035 s
+   PASS reset-xcheck                 1 s
+   PASS reset-xcheck-netlist         2 s
+   PASS scan-shift                   7 s
+   PASS floorplan-rules             11 s
+   PASS flat-timing                184 s
+
+The top's run there ended ``SIGNOFF PASS ctr_top: 31 passed``, its record
+check comparing 22 figures with ``runs/signoff.csv`` and finding them equal.
+The last step, the power and gating targets, was still running when this
+record was written, and its result in that clone is not recorded here; the
+same step passed on the same layout in the build described above.
