@@ -4,7 +4,11 @@
 FLOW_THREADS := 4
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 OPENROAD := openroad -no_init -exit
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS)
+# The abstracts take their pins' antenna areas from the kit's transistor
+# netlists.
+PDK_ROOT ?= /opt/pdk
+CELL_NETLISTS := $(sort $(wildcard $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_*.cdl))
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) CELL_NETLISTS="$(CELL_NETLISTS)"
 FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 PART_DIR := $(BUILD)/ctr_part
@@ -182,7 +186,7 @@ TOP_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
   $(PLATFORM_DIR)/lef/fakeram7_256x32.lef \
-  $(TOP_DIR)/ctr_part.lef
+  $(PART_DIR)/views/ctr_part.lef
 TOP_GDS_FILES := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds \
   $(PART_DIR)/views/ctr_part.gds
@@ -224,8 +228,7 @@ $(TOP_DIR)/eco.done: $(TOP_DIR)/eco.sha256 $(TOP_DIR)/route.done
 
 # The GDS is merged in KLayout from the final DEF, the cells' GDS and the
 # partition's GDS. The linear memories have no layout in the kit and stay
-# empty cells. The stamp waits for the ECO, since the floorplan stage writes
-# the partition's LEF copy that it reads.
+# empty cells.
 $(TOP_DIR)/gds.sha256: $(TOP_DIR)/eco.sha256 FORCE | $(TOP_DIR)/eco.done
 	$(call stamp,$@,$(PLATFORM_DIR),$< $(TOP_LEFS) $(PART_DIR)/views/ctr_part.gds)
 

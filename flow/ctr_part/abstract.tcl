@@ -8,5 +8,5 @@ open_stage placed $::env(SDC)
 # EARLY ABSTRACT
 file mkdir $build_dir/abstract
 estimate_parasitics -placement
-write_abstract_lef -bloat_occupied_layers $build_dir/abstract/ctr_part.lef
+write_block_abstract $build_dir/abstract/ctr_part.lef M6 $::env(CELL_NETLISTS) 1
 write_timing_model -library_name ctr_part $build_dir/abstract/ctr_part.lib

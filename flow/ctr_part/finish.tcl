@@ -5,7 +5,7 @@ set_propagated_clock [all_clocks]
 
 # HAND-OFF
 file mkdir $build_dir/views
-write_abstract_lef -bloat_occupied_layers $build_dir/views/ctr_part.lef
+write_block_abstract $build_dir/views/ctr_part.lef M6 $::env(CELL_NETLISTS) 1
 write_verilog $build_dir/views/ctr_part.v
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $build_dir/views/ctr_part.spef

@@ -45,11 +45,12 @@ foreach name $memories column [concat $columns $columns] \
 # meet at the centre. The clock is nearest that line.
 set pin_top [expr {$core_margin + $pin_span}]
 # The clock pin is placed by hand, so it is put on an M4 track here. Off the
-# track, the router cannot reach it without a marker.
+# track, the router cannot reach it without a marker. Placed at the edge by
+# its centre, it would reach half its length past the die.
 set m4_offset 0.012
 set m4_pitch 0.048
 set clock_pin_y [expr {$m4_offset + round(($core_margin + $clock_pin_offset - $m4_offset) / $m4_pitch) * $m4_pitch}]
-place_pin -pin_name clk -layer M4 -location [list $die_width $clock_pin_y]
+place_pin -pin_name clk -layer M4 -location [list $die_width $clock_pin_y] -force_to_die_boundary
 set_io_pin_constraint -pin_names [get_ports *] -region right:$core_margin-$pin_top
 place_pins -hor_layers $pin_layers -ver_layers M5 -corner_avoidance 0 -min_distance 2 -min_distance_in_tracks
 

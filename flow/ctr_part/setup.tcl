@@ -3,6 +3,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/corners.tcl
+source flow/lib/abstract.tcl
 
 set design ctr_part
 set build_dir build/ctr_part

@@ -11,56 +11,13 @@ proc partition_view {corner} {
   return [macro_view ctr_part lib]
 }
 
-# The partition's abstract obstructs each layer over its whole outline and
-# 42 nm past its pin edge, pins included, so every wire into a pin shorts with
-# it. The top reads a copy whose obstructions stop at the outline and, on the
-# pin layer, at the inner edge of the pins, which stand on the east edge.
+# The partition's abstract, as its view stage writes it, or the early one.
 proc partition_lef {} {
   set view build/ctr_part/views/ctr_part.lef
-  if {![file exists $view]} {
-    set view [macro_view ctr_part lef]
+  if {[file exists $view]} {
+    return $view
   }
-  set file [open $view]
-  set lines [split [read $file] \n]
-  close $file
-
-  set width {}
-  set pin_edge {}
-  set pin {}
-  set layer {}
-  foreach line $lines {
-    regexp {^\s*SIZE\s+(\S+)\s+BY} $line -> width
-    regexp {^\s*PIN\s+(\S+)} $line -> pin
-    if {[regexp {^\s*OBS} $line]} {
-      set pin OBS
-    }
-    regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {$pin ni {VDD VSS OBS} && $layer eq "M4" && [regexp {^\s*RECT\s+(\S+)} $line -> left]} {
-      if {$pin_edge eq "" || $left < $pin_edge} {
-        set pin_edge $left
-      }
-    }
-  }
-  if {$width eq "" || $pin_edge eq "" || $width - $pin_edge > 0.2} {
-    error "$view: no M4 pins on the east edge"
-  }
-
-  set copy build/ctr_top/ctr_part.lef
-  set file [open $copy w]
-  set inside 0
-  foreach line $lines {
-    if {[regexp {^\s*OBS} $line]} {
-      set inside 1
-    }
-    regexp {^\s*LAYER\s+(\S+)} $line -> layer
-    if {$inside && [regexp {^(\s*RECT\s+)(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> head x1 y1 x2 y2]} {
-      set limit [expr {$layer eq "M4" ? $pin_edge : $width}]
-      set line "$head$x1 $y1 [expr {min($x2, $limit)}] $y2 ;"
-    }
-    puts $file $line
-  }
-  close $file
-  return $copy
+  return [macro_view ctr_part lef]
 }
 
 proc other_macros {} {

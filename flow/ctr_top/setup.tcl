@@ -3,6 +3,7 @@ source flow/lib/scan.tcl
 source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/corners.tcl
+source flow/lib/abstract.tcl
 source flow/ctr_top/partition.tcl
 source flow/ctr_top/skew.tcl
 
