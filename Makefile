@@ -186,6 +186,14 @@ flat-timing:
 	  grep -q '^FLAT PASS' $(FLAT_DIR)/$$run.log || { echo "flat timing $$run failed or did not finish"; exit 1; }; \
 	done
 
+# PLACED SIZE
+# Cells of each level by kind, and of the whole block with four partitions.
+.PHONY: cell-counts
+cell-counts:
+	@mkdir -p $(BUILD)
+	python3 scripts/cell_counts.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def > $(BUILD)/cell_counts.txt
+	@cat $(BUILD)/cell_counts.txt
+
 # HAND-OFF
 # The views that chip integration takes, from the last build and the last
 # sign-off runs of both levels.

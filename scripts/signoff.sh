@@ -8,21 +8,53 @@ cd "$(dirname "$0")/.."
 log_dir=build/signoff_steps
 rm -rf "$log_dir"
 mkdir -p "$log_dir"
-passed=0
-failed=0
+started_all=$SECONDS
 
-step() {
+# Each step leaves its verdict in a file, so that steps can run side by side.
+run_step() {
   local name=$1
   shift
   local started=$SECONDS
   if "$@" > "$log_dir/$name.log" 2>&1; then
-    passed=$((passed + 1))
-    printf 'PASS %-24s %5d s\n' "$name" $((SECONDS - started))
+    echo "PASS $((SECONDS - started))" > "$log_dir/$name.result"
   else
-    failed=$((failed + 1))
-    printf 'FAIL %-24s %5d s  (%s)\n' "$name" $((SECONDS - started)) "$log_dir/$name.log"
+    echo "FAIL $((SECONDS - started))" > "$log_dir/$name.result"
+  fi
+}
+
+report_step() {
+  local name=$1
+  local verdict seconds
+  if [ -f "$log_dir/$name.result" ]; then
+    read -r verdict seconds < "$log_dir/$name.result"
+  else
+    verdict=FAIL
+    seconds=0
+  fi
+  printf '%s %-24s %5d s  (ended %d s into the run)\n' "$verdict" "$name" "$seconds" $((SECONDS - started_all))
+  if [ "$verdict" != PASS ]; then
     tail -n 15 "$log_dir/$name.log" | sed 's/^/    /'
   fi
+}
+
+step() {
+  run_step "$@"
+  report_step "$1"
+}
+
+# Steps in the background, reported in order once all of them have ended.
+background=()
+start() {
+  background+=("$1")
+  run_step "$@" &
+}
+
+join_steps() {
+  wait
+  for name in "${background[@]}"; do
+    report_step "$name"
+  done
+  background=()
 }
 
 # BUILD
@@ -32,21 +64,29 @@ step top-layout make gds-top views-top
 
 # SIGN-OFF
 # One whole run at a time: the partition first, since the top's levels check
-# reads its report.
-step signoff-part signoff run signoff/ctr_part.toml -j 8
+# reads its report. The checks that need only the final layouts, and the
+# gate-level runs of the power targets, go beside the partition's run.
+start signoff-part signoff run signoff/ctr_part.toml -j 7
+start reset-xcheck make xcheck
+start scan-shift make scan-shift SCAN_PART_DB=build/ctr_part/final.odb SCAN_TOP_DB=build/ctr_top/final.odb
+start floorplan-rules make check-floorplan
+start cell-counts make cell-counts
+start target-activity make targets-gating targets-vt targets-macros targets-activity TARGET_STAGE=final
+join_steps
+
 step signoff-top signoff run signoff/ctr_top.toml -j 8
 
-# OWN CHECKS
-step reset-xcheck make xcheck
-step reset-xcheck-netlist make xcheck-netlist \
+# CHECKS ON THE SIGN-OFF EXTRACTION
+start reset-xcheck-netlist make xcheck-netlist \
   XCHECK_TOP_NETLIST=build/signoff/ctr_top/layout/final.v \
   XCHECK_PART_NETLIST=build/signoff/ctr_part/layout/final.v
-step scan-shift make scan-shift SCAN_PART_DB=build/ctr_part/final.odb SCAN_TOP_DB=build/ctr_top/final.odb
-step floorplan-rules make check-floorplan
-step flat-timing make flat-timing
-step targets make targets TARGET_STAGE=final \
+start flat-timing make flat-timing
+start targets make targets TARGET_STAGE=final \
   TARGET_TOP_SPEF=build/signoff/ctr_top/parasitics/TT.spef \
   TARGET_PART_SPEF=build/signoff/ctr_part/parasitics/TT.spef
+join_steps
 
-echo "$passed passed, $failed failed"
+passed=$(grep -l '^PASS' "$log_dir"/*.result | wc -l)
+failed=$(grep -L '^PASS' "$log_dir"/*.result | wc -l)
+echo "$passed passed, $failed failed, $((SECONDS - started_all)) s"
 [ "$failed" -eq 0 ]
