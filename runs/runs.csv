@@ -35,3 +35,8 @@ signoff-2,ctr_top,signoff,25,,13,,,168940,
 clock-8,ctr_top,clock tree,82.8,0,10.0,,,168940,5c43479
 eco-2,ctr_top,eco,42.4,0,15.0,0,0,168940,5c43479
 signoff-3,ctr_top,sign-off,64.9,0,14.1,0,0,168940,5c43479
+eco-3,ctr_part,eco,63.3,0,7.6,0,0,27149,9dbce86
+signoff-4,ctr_part,sign-off,67.4,0,6.2,0,0,27149,9dbce86
+route-7,ctr_top,detailed route,69.1,0,3.8,0,0,168940,9dbce86
+eco-3,ctr_top,eco,40.0,0,15.0,0,0,168940,9dbce86
+signoff-4,ctr_top,sign-off,52.8,0,14.0,0,0,168940,9dbce86
