@@ -195,26 +195,7 @@ cell-counts:
 	@cat $(BUILD)/cell_counts.txt
 
 # HAND-OFF
-# The views that chip integration takes, from the last build and the last
-# sign-off runs of both levels.
-HANDOFF_DIR := $(BUILD)/handoff
-
-.PHONY: handoff
-handoff: views-top
-	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
-	cp $(BUILD)/ctr_top/ctr_top.gds $(HANDOFF_DIR)/
-	cp $(TOP_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/ctr_top.v
-	cp $(PART_SIGNOFF)/layout/final.v $(HANDOFF_DIR)/ctr_part.v
-	for corner in SS TT FF; do \
-	  cp $(TOP_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/ctr_top_$$corner.spef && \
-	  cp $(PART_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR)/ctr_part_$$corner.spef || exit 1; \
-	done
-	cp constraints/ctr_top.sdc constraints/ctr_top_func.sdc constraints/ctr_top_shift.sdc $(HANDOFF_DIR)/
-	cp $(BUILD)/ctr_part/views/ctr_part.lef $(BUILD)/ctr_part/views/ctr_part_ss.lib \
-	  $(BUILD)/ctr_part/views/ctr_part_tt.lib $(BUILD)/ctr_part/views/ctr_part_ff.lib $(HANDOFF_DIR)/
-	cp $(BUILD)/ctr_top/views/ctr_top.lef $(BUILD)/ctr_top/views/ctr_top_ss.lib \
-	  $(BUILD)/ctr_top/views/ctr_top_tt.lib $(BUILD)/ctr_top/views/ctr_top_ff.lib $(HANDOFF_DIR)/
-	ls -l $(HANDOFF_DIR)
+include scripts/handoff.mk
 
 # SIGN-OFF
 # Every level from synthesis to GDS, the sign-off command on each, and the
