@@ -60,7 +60,7 @@ join_steps() {
 # BUILD
 step synthesis make synth
 step partition-layout make gds-part views-part
-step top-layout make gds-top views-top
+step top-layout make gds-top build/ctr_top/views/ctr_top.lef
 
 # SIGN-OFF
 # One whole run at a time: the partition first, since the top's levels check
@@ -77,6 +77,10 @@ join_steps
 step signoff-top signoff run signoff/ctr_top.toml -j 8
 
 # CHECKS ON THE SIGN-OFF EXTRACTION
+# The top's timing views are written on the sign-off extraction, so they
+# follow its run.
+step top-timing-views make views-top
+start timing-views-check make validate-views views-pessimism
 start reset-xcheck-netlist make xcheck-netlist \
   XCHECK_TOP_NETLIST=build/signoff/ctr_top/layout/final.v \
   XCHECK_PART_NETLIST=build/signoff/ctr_part/layout/final.v
