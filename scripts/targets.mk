@@ -13,7 +13,8 @@ TARGET_RUNS := workload quarter idle
 TARGET_TOP_SPEF ?=
 TARGET_PART_SPEF ?=
 
-.PHONY: targets targets-gating targets-vt targets-macros targets-power targets-activity
+.PHONY: targets targets-gating targets-vt targets-macros targets-power targets-activity targets-figures \
+  targets-table
 
 targets: targets-gating targets-vt targets-macros targets-power
 
@@ -154,14 +155,71 @@ $(TARGET_DIR)/ctr_part.estimated.spef: $(BUILD)/ctr_part/$(TARGET_STAGE).def scr
 $(TARGET_DIR)/ctr_top.estimated.spef: $(BUILD)/ctr_top/$(TARGET_STAGE).def scripts/estimate_parasitics.tcl
 	$(call estimate,$<,$(TARGET_PLATFORM)/lef/fakeram7_256x32.lef $(BUILD)/ctr_part/abstract/ctr_part.lef,$(TARGET_PLATFORM)/lib/NLDM/fakeram7_256x32.lib $(BUILD)/ctr_part/abstract/ctr_part.lib,$@)
 
-$(TARGET_DIR)/power_%.txt: $(TARGET_SIM)/%.saif $(TARGET_NETLISTS) $(TARGET_TOP_SPEF) $(TARGET_PART_SPEF) scripts/power.tcl
-	PLATFORM_DIR=$(TARGET_PLATFORM) TOP=ctr_top NETLISTS="$(TARGET_NETLISTS)" SPEF="$(TARGET_SPEF)" \
-	  SAIF=$< SCOPE=ctr_activity/tb/dut PERIOD_NS=$(TARGET_PERIOD) ANNOTATED_MIN=99 OUTPUT=$@ \
-	  openroad -no_init -exit -threads 1 scripts/power.tcl > $@.log 2>&1 \
-	  || { rm -f $@; grep -h "^FAIL\|Error" $@.log; exit 1; }
-	@grep -h "^parasitics\|^activity annotated\|^standard-cell power" $@.log
+# $(call power,corner,SAIF files,outputs,SPEF entries,log)
+define power
+PLATFORM_DIR=$(TARGET_PLATFORM) TOP=ctr_top CORNER=$(1) NETLISTS="$(TARGET_NETLISTS)" SAIFS="$(2)" \
+  OUTPUTS="$(3)" SPEF="$(4)" PARASITICS_REPORT=$(TARGET_DIR)/parasitics.txt SCOPE=ctr_activity/tb/dut \
+  PERIOD_NS=$(TARGET_PERIOD) ANNOTATED_MIN=99 \
+  timeout $(TARGET_POWER_WALL_S) sta -no_init -exit -threads 1 scripts/power.tcl > $(5) 2>&1 \
+  || { status=$$?; rm -f $(3); grep -h "^FAIL\|Error" $(5); echo "power at $(1) ended with status $$status, log in $(5)"; exit 1; }
+endef
 
-targets-power: $(addprefix $(TARGET_DIR)/power_,$(addsuffix .txt,$(TARGET_RUNS)))
+TARGET_POWER_WALL_S := 1800
+TARGET_SAIFS := $(addprefix $(TARGET_SIM)/,$(addsuffix .saif,$(TARGET_RUNS)))
+TARGET_POWER := $(addprefix $(TARGET_DIR)/power_,$(addsuffix .txt,$(TARGET_RUNS)))
+
+# One session reads the netlists and parasitics once, then each window's
+# activity in turn.
+$(TARGET_POWER) &: $(TARGET_SAIFS) $(TARGET_NETLISTS) $(TARGET_TOP_SPEF) $(TARGET_PART_SPEF) scripts/power.tcl
+	$(call power,TT,$(TARGET_SAIFS),$(TARGET_POWER),$(TARGET_SPEF),$(TARGET_DIR)/power.log)
+	@grep -h "^parasitics\|^activity annotated\|^standard-cell power" $(TARGET_DIR)/power.log
+
+targets-power: $(TARGET_POWER)
 	$(call judge,$(TARGET_DIR)/power.txt,python3 scripts/power_ratios.py --label "$(TARGET_LABEL)" \
 	  --workload $(TARGET_DIR)/power_workload.txt --quarter $(TARGET_DIR)/power_quarter.txt \
 	  --idle $(TARGET_DIR)/power_idle.txt)
+
+# FIGURES FOR INTEGRATION
+# Leakage needs no parasitics, so the other corners take the full-load window
+# in sessions of their own, side by side.
+TARGET_CORNERS := SS FF
+TARGET_LEAKAGE := $(foreach corner,$(TARGET_CORNERS),$(TARGET_DIR)/leakage_$(corner).txt)
+TARGET_TOP_REPORT ?= $(BUILD)/signoff/ctr_top/report.json
+TARGET_PART_REPORT ?= $(BUILD)/signoff/ctr_part/report.json
+TARGET_BUMPS ?= $(BUILD)/ctr_top/reports/bumps.txt
+TARGET_TT_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT,\
+  $(firstword $(sort $(wildcard $(TARGET_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
+
+$(TARGET_LEAKAGE) &: $(TARGET_SIM)/workload.saif $(TARGET_NETLISTS) scripts/power.tcl
+	@status=0; jobs=; \
+	for corner in $(TARGET_CORNERS); do \
+	  ( $(call power,$$corner,$(TARGET_SIM)/workload.saif,$(TARGET_DIR)/leakage_$$corner.txt,,$(TARGET_DIR)/leakage_$$corner.log) ) & \
+	  jobs="$$jobs $$!"; \
+	done; \
+	for job in $$jobs; do wait $$job || status=1; done; \
+	if [ $$status -ne 0 ]; then rm -f $(TARGET_LEAKAGE); exit 1; fi
+	@grep -h "^standard-cell power" $(addsuffix .log,$(basename $(TARGET_LEAKAGE)))
+
+$(TARGET_DIR)/power_figures.txt: $(TARGET_POWER) $(TARGET_LEAKAGE) $(TARGET_TOP_REPORT) $(TARGET_PART_REPORT) \
+  $(TARGET_BUMPS) scripts/power_figures.py
+	python3 scripts/power_figures.py --workload $(TARGET_DIR)/power_workload.txt \
+	  --quarter $(TARGET_DIR)/power_quarter.txt --idle $(TARGET_DIR)/power_idle.txt \
+	  $(foreach corner,$(TARGET_CORNERS),--leakage $(corner)=$(TARGET_DIR)/leakage_$(corner).txt) \
+	  $(foreach lib,$(TARGET_TT_LIBS),--liberty $(lib)) --bumps $(TARGET_BUMPS) \
+	  --signoff ctr_top=$(TARGET_TOP_REPORT) --signoff ctr_part=$(TARGET_PART_REPORT) --output $@ \
+	  || { rm -f $@; exit 1; }
+
+targets-figures: $(TARGET_DIR)/power_figures.txt
+
+# The figures of the final layout with its extracted parasitics belong to the
+# targets run, so that the release run writes them.
+ifeq ($(TARGET_STAGE):$(TARGET_PARASITICS),final:extracted parasitics)
+targets: targets-figures
+endif
+
+# The table in the documents comes from the release run's figures. TARGET_RUN
+# is that run's label in the run table.
+TARGET_RUN ?=
+targets-table: $(TARGET_DIR)/power_figures.txt
+	@test -n "$(TARGET_RUN)" || { echo "targets-table needs TARGET_RUN, the label of the run"; exit 1; }
+	python3 scripts/power_table.py --figures $< --run "$(TARGET_RUN)" --output doc/power_figures.rst
