@@ -4,70 +4,247 @@ Douc-CTR integration notes
 These notes are for the chip team that places Douc-CTR. The chip carries
 eight copies of it, one per auction queue, each a hardened ``ctr_top`` with
 four ``ctr_part`` partitions inside. The ports and their behaviour are in the
-Douc-CTR interface specification. The plan gives the floorplan and the clocks.
-
-Views
------
-
-``make handoff`` collects the views of the last build under
-``build/handoff/``:
-
-.. list-table::
-   :header-rows: 1
-
-   * - view
-     - file
-     - made by
-   * - layout
-     - ``ctr_top.gds``
-     - the GDS merge of the routed top with the partition's GDS
-   * - netlist
-     - ``ctr_top.v``, ``ctr_part.v``
-     - the sign-off command's final netlists of both levels
-   * - parasitics
-     - ``ctr_top_SS.spef`` and so on, ``ctr_part_SS.spef`` and so on
-     - the sign-off command's extraction, one file a corner and level
-   * - constraints
-     - ``ctr_top_func.sdc``, ``ctr_top_shift.sdc``, ``ctr_top.sdc``
-     - ``constraints/``
-   * - partition abstract and timing
-     - ``ctr_part.lef``, ``ctr_part_ss.lib``, ``ctr_part_tt.lib``, ``ctr_part_ff.lib``
-     - the partition's view stage, one corner a session
-   * - block abstract and timing
-     - ``ctr_top.lef``, ``ctr_top_ss.lib``, ``ctr_top_tt.lib``, ``ctr_top_ff.lib``
-     - the top's view stage (``make views-top``), one corner a session, each
-       with the partitions' view of the same corner
-
-The timing views leave out the driving cell that the block's constraints put
-on its inputs, so the chip's own drivers count once. They leave out the path
-exceptions that name a pin or cell inside the block (the timer warns that the
-model may then be too tight), and they hold the functional clock only. The
-clock's insertion delay, as the mean arrival at the registers, is 418.2 ps at
-SS, 313.2 ps at TT and 253.2 ps at FF (view stage logs of the layout at the
-commit that the README names). The netlists and parasitics above serve flat
-timing at the chip level.
+Douc-CTR interface specification, and the plan gives the floorplan and the
+clocks. Every figure below names the target that made it. The README names
+the commit and the run of the figures.
 
 Placement
 ---------
 
-- Die 392.04 x 430.92 um. Signals use M1 to M7, and M8 and M9 carry power
-  only.
-- Ingress pins are on the west edge and egress pins on the east edge, both at
-  the mid channel. ``clk``, ``rst_n`` and the TAP pins are on the south edge,
-  on and beside the centre line. Scan pins are on the north edge.
+- The die is 392.04 x 430.92 um. Signals use M1 to M7, and M8 and M9 carry
+  power only. Every layer from M1 to M9 is used inside the outline, so the
+  chip routes nothing over the block.
+- Ingress pins are on the west edge and egress pins on the east edge, both
+  at the mid channel. ``clk``, ``rst_n`` and the TAP pins are on the south
+  edge, on and beside the centre line. Scan pins are on the north edge.
+- The block is taken to be placed unmirrored. Its pins sit on its own track
+  grid (M4 to M7, checked by the abstract's writer). A mirrored copy meets
+  the chip's tracks only where the chip's grid is symmetric about the block.
+- The block has no halo of its own. Its rows end about 1.1 um inside the die
+  edge, so a channel of at least one track pitch of the pin layer on each
+  side of a pin edge lets the chip's router reach the pins.
 - The block expects bumps on a 50 um pitch over the whole die, VDD and VSS in
-  a checkerboard. The bump table of the last build is
-  ``build/ctr_top/reports/bumps.txt``.
+  a checkerboard, 36 of each (``bumps.txt`` of the hand-off set: the centre
+  of each bump, in um from the block's origin). Each bump's pad is taken as
+  16 um square, and it lands on the M9 straps of its own net beneath it. The
+  straps run north to south at a 5.4 um pitch, so a pad reaches two or three
+  straps of its net. A bump centre itself may lie between straps or over a
+  strap of the other net.
+
+Views
+-----
+
+``make handoff`` collects the views of the final layouts and of the last
+sign-off runs of both levels in ``build/handoff/``. It starts no layout stage
+and no sign-off run, and it fails if any input is missing or empty. The
+sign-off's netlists and parasitics must come from the same layout as the GDS
+and the views, which ``make signoff`` ensures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - content
+     - made by
+   * - ``ctr_top.gds``
+     - the block with its four partitions and filler cells; the memories are
+       empty cells, since the kit has no layout for them
+     - the GDS merge of the top's final DEF with the cells' and the
+       partition's GDS (``make gds-top``)
+   * - ``ctr_top.lef``
+     - the abstract: pins with antenna areas, supply pins on M9, obstructions
+       on M1 to M9 that leave each signal pin open to the die edge
+     - ``flow/lib/abstract.tcl`` on the final top (``make views-top``)
+   * - ``ctr_top_<mode>_<corner>.lib``
+     - timing view, ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
+     - the top's view stage, one session a view
+   * - ``ctr_top_<mode>_<corner>.sdc``
+     - the constraints that go with the view of the same name, on ports only
+     - the same session as the view
+   * - ``ctr_top.v``, ``ctr_part.v``
+     - the final netlists of both levels
+     - the sign-off command's export of each final layout
+   * - ``ctr_top_SS.spef`` to ``ctr_part_FF.spef``
+     - parasitics of each level at each corner
+     - the sign-off command's extraction
+   * - ``bumps.txt``
+     - bump centres, one ``x y net`` a line, in um
+     - the top's floorplan stage
+   * - ``power_figures.txt``
+     - the power figures below, one ``name value unit`` a line
+     - ``make targets`` on the final layouts
+   * - ``manifest.txt``
+     - the commit, whether the work tree was clean, and the sha256 of every
+       other file
+     - ``make handoff``
+
+In the GDS, pin shapes are on datatype 251 of each metal and labels on
+datatype 2 (M7 is 70/251 and 70/2), as the kit's KLayout layer map gives them.
+The partition's parasitics are read once for each copy, with ``read_spef
+-path`` on ``u_part0`` to ``u_part3``, after the top's file. The three
+corners' files of a level are the same, since the sign-off extraction has one
+set of rules, and the manifest shows them with equal hashes.
+
+The kit's cell LEFs carry no antenna data. The abstract's
+``ANTENNAGATEAREA`` of an input is the gate area (W x L) of the devices that
+the pin's net reaches inside the block, from the kit's transistor netlists.
+Its ``ANTENNADIFFAREA`` of an output is the driver's drain and source
+width times 34 nm (the 54 nm gate pitch less the 20 nm gate), since the
+netlists give no drain area. Both are estimates of that kind. No partial
+metal areas are given.
+
+Timing views
+------------
+
+The chip times Douc-CTR through one Liberty view for each mode and corner,
+read with the constraints of the same name and no other file of the block.
+``make views-top`` writes both in one session a mode and corner, from the
+final layout of the top, the sign-off extraction of the top and the
+partition's own view of the same corner. The views wait for the top's
+sign-off run and stop if that run read another layout or other partition
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - views and constraints
+     - clocks
+   * - functional (``scan_en``, ``test_mode`` at 0)
+     - ``ctr_top_func_ss``, ``_tt``, ``_ff``
+     - ``core_clk`` (1066.7 ps) on ``clk``, ``tck`` (8 ns)
+   * - shift (``scan_en``, ``test_mode`` at 1)
+     - ``ctr_top_shift_ss``, ``_tt``, ``_ff``
+     - ``scan_clk`` (8 ns) on ``clk``, ``tck`` (8 ns)
+
+The constraints hold the clocks with their uncertainty (28 ps setup, 8 ps
+hold), the case analysis of the mode, 5% early and late derates, 5 fF on
+every output, the port delays, and the exceptions between the two clocks and
+from ``rst_n`` and ``trst_n``. They put no driving cell on the inputs, so the
+chip's own drivers count once, and they source no file.
+
+The sign-off constraints count each port budget from a register near the
+mean clock arrival. The integration constraints add that arrival to the
+budget instead: the mean late arrival at the block's registers to every
+``-max`` delay and the mean early arrival to every ``-min`` delay, memories
+and partitions left out. Every corner therefore has its own constraints, and
+a file of another corner moves every budget by up to 176 ps.
+
+.. list-table:: Mean clock arrival at the registers, early and late (``make views-top``)
+   :header-rows: 1
+
+   * - corner
+     - ``core_clk``, ``scan_clk``
+     - ``tck``
+     - ``rst_n`` bound
+     - ``trst_n`` bound
+   * - SS
+     - 385.6 ps, 449.3 ps
+     - 52.3 ps, 61.1 ps
+     - 699.2 ps
+     - 1975.7 ps
+   * - TT
+     - 290.7 ps, 336.9 ps
+     - 39.9 ps, 46.4 ps
+     - 791.6 ps
+     - 1988.3 ps
+   * - FF
+     - 236.8 ps, 273.2 ps
+     - 32.8 ps, 37.9 ps
+     - 845.9 ps
+     - 1995.6 ps
+
+Two points need care:
+
+- The view's setup and hold checks hold the block's derates, the linear
+  memories' 10% included, but its clock-to-output arcs are nominal, because
+  the model writer leaves the derates out of them. The constraints' 5%
+  derates apply to those arcs only. A chip that times with derates of its
+  own must put them in place of these lines, not beside them.
+- The sign-off constraints bound ``rst_n`` to one core period and ``trst_n``
+  to a quarter ``tck`` period with the clock latency ignored. A view's checks
+  count from its clock pin, so the integration constraints give each bound
+  from the clock edge at the port, less the early clock arrival at the
+  capturing register and plus the 28 ps setup uncertainty that the timer
+  then takes off. On the netlist both forms give the same slack to 0.05 ps.
+
+In shift mode OpenSTA passes no clock edge through a clock gate whose test
+enable is held at 1 (30 of the 22,903 ``scan_clk`` register clock pins get an
+arrival). To time the netlists in shift mode in OpenSTA, remove the case
+analysis on ``test_mode`` after reading the constraints. The layout tool
+clocks every register with it held, so the shift views are written so.
+
+``make validate-views`` times each view and the final netlists of both
+levels with the sign-off parasitics of the same corner, under the same
+constraints, and compares the worst setup and hold slack through every port.
+They must agree within 10 ps. The tolerance covers three differences that a
+view can't avoid: table interpolation (outputs within 1.4 ps, since the 5 fF
+load falls between the first two points of the load tables), the two timers
+(the layout tool writes the view and OpenSTA times the netlist, up to 6.6 ps
+on ``tdi`` and 2.1 ps on ``m_axis_tready`` through complex gates), and the
+partitions' views inside the top's view, which reach the 64 partition scan
+chains (up to 8 ps). On the release layout every one of the 579 timed ports
+is within 7.9 ps in all six views (``build/views_check/check.txt``), and no
+port is outside the tolerance.
+
+``make views-pessimism`` measures on the netlist what the views and their
+constraints leave out of the sign-off constraints. No exception of the block
+is lost on a port path: the only objects inside the block that the sign-off
+constraints name are the linear memories, whose derate the view holds, and
+the reference register, which the mean arrival replaces. What changes a
+port's slack is the driving cell that the integration constraints leave out
+on purpose.
+
+.. list-table:: Sign-off slack less integration slack on the netlist, functional mode (``make views-pessimism``)
+   :header-rows: 1
+
+   * - left out
+     - ports
+     - SS setup, hold
+     - FF setup, hold
+   * - ``BUFx4_ASAP7_75t_R`` driving every input
+     - every input
+     - -73.0 to -10.9 ps, +0.9 to +47.7 ps
+     - -24.8 to -4.5 ps, +1.6 to +19.9 ps
+   * - reference register, as the mean arrival
+     - every budgeted port
+     - within 1.3 ps, 0.1 ps
+     - within 0.9 ps, 0.7 ps
+   * - ``rst_n`` and ``trst_n`` bounds without latency
+     - ``rst_n``, ``trst_n``
+     - 0.0 ps
+     - 0.0 ps
+   * - 10% derate of the linear memories
+     - none
+     - 0.0 ps
+     - 0.0 ps
+   * - exceptions between the clocks
+     - none
+     - 0.0 ps
+     - 0.0 ps
+
+A negative setup figure means that the integration constraints are looser
+than sign-off by that much, which the chip's own driver makes up. The
+driving cell costs the long ingress nets most. In shift mode the driving
+cell weighs the same, but the reference register that OpenSTA's sign-off
+helper picks is one of the 30 that it still clocks with ``test_mode`` held,
+so the reference row grows to 9.6 ps setup and 17.6 ps hold at SS and 13.4
+ps and 15.7 ps at FF. That says nothing about the views.
 
 Clocks and resets
 -----------------
 
 - ``clk`` carries ``core_clk`` (1066.7 ps) in functional mode and
   ``scan_clk`` (8 ns) in shift mode. The root clock gate sits at the die
-  centre, so the insertion delay is that of the whole tree behind it.
-- ``tck`` (at most 125 MHz) is asynchronous to ``clk``.
+  centre, and the insertion delay, as the mean arrival at the block's
+  registers, is 417.5 ps at SS, 313.8 ps at TT and 255.0 ps at FF (view
+  stage logs). Global skew over both levels is 77.3 ps at SS and 48.8 ps at
+  FF (``make flat-timing``), against a limit of 100 ps.
+- ``tck`` (at most 125 MHz) is asynchronous to ``clk``, with an insertion
+  delay of 56.7 ps at SS.
 - ``rst_n`` and ``trst_n`` may change at any time. Each is synchronized
-  inside.
+  inside, and each reaches its synchronizer within the bound in the table
+  above.
 
 Port budgets
 ------------
@@ -89,25 +266,104 @@ Port budgets
 The budgets count from the mean clock arrival at the block's registers.
 Every input pin drives one buffer and then a flop.
 
-Power
------
-
-- Full load is back-to-back candidates with every bank reading in every
-  cycle. The macros then draw an estimated 104 mW (3.0 mW for each of the 32
-  embedding macros and 1.0 mW for each of the 8 linear macros), on top of the
-  standard cells.
-- The block stops its own clock when it has been empty for ``IDLE_HOLD``
-  cycles, and wakes within 3 cycles of ``s_axis_tvalid``.
-- Static drop is held to 1.9% inside the top and 0.5% inside each
-  partition at full load, 2.4% in all, which is 3% at 1.25 times full load.
-
 Test
 ----
 
 - 103 scan chains: 39 of the top on ``scan_in[38:0]`` and ``scan_out[38:0]``,
   then 16 for each partition. Every chain holds 221 to 223 flops, and every
-  stage inverts.
+  stage inverts (``make scan-shift`` shifts a pattern through each).
 - Shift mode holds ``scan_en`` and ``test_mode`` at 1. ``test_mode`` also
   opens every clock gate.
-- The TAP's instructions and the memory test are in the interface
-  specification.
+- The TAP follows IEEE 1149.1. Its instructions, and the memory test that it
+  starts and reads, are in the interface specification.
+
+Power
+-----
+
+Full load is back-to-back candidates with every bank reading in every cycle
+(the testbench's ``workload`` run), quarter load one candidate every 16
+cycles, and idle a drained block with its clock stopped. Power is taken at TT
+from the gate-level runs of the final netlists with the sign-off parasitics
+of both levels. Current is taken at 1.25 times full load and the TT supply,
+shared evenly over the bumps of each rail. The drop is the sign-off
+command's static analysis of each level, which holds 1.9% for the top and
+0.5% for each partition, 2.4% at full load, which is the 3% budget at 1.25
+times full load. The top's sign-off run takes 240.4 mW for the whole block
+(its figure ``power_mw``), more than 1.25 times full load (229.7 mW), so the
+drop figures below hold at the budget's load.
+
+.. include:: power_figures.rst
+
+The memories have typical views only, so their power and leakage are
+estimates, and their Liberty counts power per clock edge, so they draw the
+same at quarter load as at full load. Cell leakage at SS and FF is taken
+without parasitics, at the full-load activity.
+
+Checking the set
+----------------
+
+``make handoff-check`` reads the set where it lies, from an empty folder of
+its own (``build/handoff_check``), with the kit alone: the technology LEF, the
+cells' LEFs and Liberty, the memories' LEF and Liberty, and the KLayout layer
+map. It prints one line a check and then ``HANDOFF-CHECK PASS`` or
+``HANDOFF-CHECK FAIL``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - passes when
+   * - ``manifest``
+     - every file is listed with its own hash, and no file is unlisted
+   * - ``files``, ``power figures``
+     - every file is there and not empty, and every power line reads as
+       ``name value unit``
+   * - ``timing view pairs``
+     - every view has its constraints, and both modes have a view at every
+       corner
+   * - ``router read``
+     - the router reads the technology, the cells, the memories and the
+       abstract with no error, and holds ``ctr_top`` as a block
+   * - ``abstract size``, ``gds bounding box``
+     - ``SIZE`` equals the bounding box of the GDS's only top cell,
+       ``ctr_top``
+   * - ``abstract pins inside``, ``abstract pins at labels``
+     - every signal pin lies inside the outline, has a label of its name on
+       its metal inside it, and is covered by the GDS pin shapes there
+   * - ``abstract open access``
+     - no obstruction overlaps a signal pin on its layer
+   * - ``abstract supply``
+     - VDD and VSS are on M9 only, and the 16 um pad of each bump reaches an
+       M9 shape of its own net
+   * - ``abstract antenna``
+     - every signal pin has ``ANTENNAGATEAREA`` or ``ANTENNADIFFAREA``
+   * - ``gds labels``
+     - every label names a pin whose shape on the label's metal holds it
+   * - ``timing <mode>_<corner>``
+     - the timer reads the view and its constraints in a fresh session
+   * - ``netlists <mode>_<corner>``
+     - the timer reads the kit's libraries, both netlists, both levels'
+       parasitics and the view's constraints in a fresh session
+   * - ``set untouched``
+     - no file of the set changed during the check
+
+A timer or router session fails on an error (a file that can't be read or
+sourced, a library cell that no library holds), on a warning that an object
+matches nothing (ports, pins, instances, nets, clocks, library cells and
+pins), on a module linked as a black box, on a name in the parasitics that
+the netlists lack, on an exception left without objects, on more than 0.5% of
+the drivers without parasitics or any such driver with a load, and on a
+non-zero exit, an early stop or a time-out. Other warnings are counted on
+the check's line. ``make handoff-faults`` shows the check failing on a copy
+of the set with an obstruction over a pin and on one whose constraints source
+a missing file.
+
+What is estimated
+-----------------
+
+- The memories have typical views only and no layout in the kit: their
+  timing at SS and FF is the typical view derated by 10%, their power is that
+  view's, and DRC and LVS see them as their LEF.
+- The antenna areas of the abstract, as described under Views.
+- The sign-off DRC deck runs on 352 of the top's 1,760 windows, as the
+  sign-off command draws them.
