@@ -40,3 +40,5 @@ signoff-4,ctr_part,sign-off,67.4,0,6.2,0,0,27149,9dbce86
 route-7,ctr_top,detailed route,69.1,0,3.8,0,0,168940,9dbce86
 eco-3,ctr_top,eco,40.0,0,15.0,0,0,168940,9dbce86
 signoff-4,ctr_top,sign-off,52.8,0,14.0,0,0,168940,9dbce86
+release-1,ctr_part,sign-off,67.4,0,6.2,0,0,27149,de79a15
+release-1,ctr_top,sign-off,52.8,0,14.0,0,0,168940,de79a15

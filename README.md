@@ -42,10 +42,11 @@ integration passes its check. `signoff/pending` is empty.
 | hand-off set read by the kit alone | HANDOFF-CHECK PASS | PASS | `make handoff-check` |
 
 Every figure comes from one `make signoff` in a fresh clone of the release
-commit (tag `v1.0`), with an empty home folder and an empty build folder,
-followed by `make handoff` and `make handoff-check`; the last column names
-its step. The steps, their times and verdicts are recorded in
-runs/2026-12-21-release.rst, which is committed after the tag. The rate and latency rows come from the
+commit `de79a15` (tag `v1.0`), with an empty home folder and an empty build
+folder, followed by `make handoff` and `make handoff-check`; the last column
+names its step. All 15 steps passed in 91 minutes. The steps, their times and
+verdicts are in runs/2026-12-21-release.rst, committed after the tag with
+this paragraph; the commits after the tag change records and documents only. The rate and latency rows come from the
 testbench on the frozen RTL. The power figures rest on the memories'
 typical-only views, so they are estimates.
 
@@ -99,6 +100,8 @@ Open, with the reason:
 - Flat shift-mode timing leaves `test_mode` free, since OpenSTA passes no
   edge through a clock gate whose test enable is held at 1; it times both
   values of `test_mode`, a superset of shift mode.
+- The GDS holds filler cells but no metal fill. The sign-off deck passed
+  without it, and no density figure was asked for.
 - The abstract's antenna areas are estimates from the kit's transistor
   netlists (no drain areas there), and the kit has no antenna rules to check
   them against.
