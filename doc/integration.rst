@@ -226,8 +226,9 @@ on purpose.
 A negative setup figure means that the integration constraints are looser
 than sign-off by that much, which the chip's own driver makes up. The
 driving cell costs the long ingress nets most. In shift mode the driving
-cell weighs the same, but the reference register that OpenSTA's sign-off
-helper picks is one of the 30 that it still clocks with ``test_mode`` held,
+cell weighs the same, but the reference register that the sign-off
+command's arrival procedure picks in OpenSTA is one of the 30 that it still
+clocks with ``test_mode`` held,
 so the reference row grows to 9.6 ps setup and 17.6 ps hold at SS and 13.4
 ps and 15.7 ps at FF. That says nothing about the views.
 

@@ -101,7 +101,7 @@ Open, with the reason:
   edge through a clock gate whose test enable is held at 1; it times both
   values of `test_mode`, a superset of shift mode.
 - The GDS holds filler cells but no metal fill. The sign-off deck passed
-  without it, and no density figure was asked for.
+  without it, and no limit asks for a density figure.
 - The abstract's antenna areas are estimates from the kit's transistor
   netlists (no drain areas there), and the kit has no antenna rules to check
   them against.
