@@ -275,8 +275,11 @@ Test
   stage inverts (``make scan-shift`` shifts a pattern through each).
 - Shift mode holds ``scan_en`` and ``test_mode`` at 1. ``test_mode`` also
   opens every clock gate.
-- The TAP follows IEEE 1149.1. Its instructions, and the memory test that it
-  starts and reads, are in the interface specification.
+- The TAP follows IEEE 1149.1, with ``IDCODE`` 0x0C7A0001. ``MBIST_CTRL``
+  starts a March C- run on all 40 memories at once, on ``clk`` in functional
+  mode, and ``MBIST_STATUS`` gives ``done``, ``aborted`` and a fail bit for
+  each memory. A run leaves every table word at 0, so the tables must be
+  written again before use. The interface specification gives the details.
 
 Power
 -----
