@@ -130,7 +130,8 @@ Figures
 Not checked here
 ----------------
 
-- The continuous integration command (``.ci/run``) ran on ``dd969ea`` in a
-  fresh clone with an empty home folder and passed 8 of 8 steps; the later
-  commits up to the release changed documents only.
+- The continuous integration command (``.ci/run``) ran in a fresh clone
+  with an empty home folder on ``dd969ea`` and again on ``d569e83``, after
+  the release; both passed 8 of 8 steps (338 s the second time). The commits
+  between them changed documents and records only.
 - The sign-off DRC deck ran on the command's 352 of 1,760 windows of the top.
