@@ -12,7 +12,7 @@ include scripts/targets.mk
 
 # SOURCES
 PKG := rtl/ctr_pkg.sv
-PART_RTL := $(PKG) rtl/ctr_sram.sv rtl/ctr_mbist.sv $(sort $(wildcard rtl/ctr_part*.sv))
+PART_RTL := $(PKG) rtl/ctr_clock_gate.sv rtl/ctr_sram.sv rtl/ctr_mbist.sv $(sort $(wildcard rtl/ctr_part*.sv))
 TOP_RTL := $(PKG) $(sort $(filter-out $(PKG),$(wildcard rtl/*.sv)))
 
 PART_SDC := constraints/ctr_part_func.sdc constraints/ctr_part_shift.sdc constraints/ctr_part.sdc

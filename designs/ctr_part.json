@@ -2,6 +2,7 @@
   "top": "ctr_part",
   "files": [
     "rtl/ctr_pkg.sv",
+    "rtl/ctr_clock_gate.sv",
     "rtl/ctr_sram.sv",
     "rtl/ctr_mbist.sv",
     "rtl/ctr_part.sv",
@@ -28,7 +29,6 @@
       "rtl/ctr_bf16.sv",
       "rtl/ctr_bist_ctrl.sv",
       "rtl/ctr_boundary.sv",
-      "rtl/ctr_clock_gate.sv",
       "rtl/ctr_combine.sv",
       "rtl/ctr_egress.sv",
       "rtl/ctr_hash.sv",

@@ -200,6 +200,29 @@ with a registered read flag. The macros' Liberty is typical only, so every
 figure that rests on their timing or power is an estimate, and their paths
 carry a 10% derate.
 
+Memory clock gates
+~~~~~~~~~~~~~~~~~~
+
+Release 1.0 clocked every macro in every active cycle. The macros' Liberty
+charges the clock pin on every edge, read or not, so at quarter load the
+memories drew 106.1 mW against 106.0 mW at full load (the power figures of
+release 1.0). From release 1.1 each ``ctr_sram`` has a clock gate of its own,
+enabled by the same access enable that drives the macro's ``ce_in``
+(lookup, configuration or memory test). A macro then sees a clock edge only in
+a cycle with an access. This is the only RTL change after the freeze, and the
+power figures above are its reason.
+
+The gate's test enable is tied low. In shift, in capture and in the memory
+test the gate follows the access enable as in function: the macro holds no
+scan flop, and a gate held open in test would only clock the macro with
+whatever enable the scan flops happen to hold. The memory test's accesses are
+ordinary accesses, so each of its reads and writes gets its edge.
+
+The enable is the OR of three registered enables, so it settles early in the
+cycle. The gate's latch closes at the rising edge of its own clock pin, which
+layout hangs about one buffer level ahead of the registers' leaves, so at SS
+the enable has the period less that lead and a few gate delays.
+
 Clocks and resets
 -----------------
 

@@ -27,6 +27,7 @@ module ctr_sram #(
   logic [WIDTH-1:0] wdata;
   logic [WIDTH-1:0] macro_rdata;
   logic             read_q;
+  logic             macro_clk;
 
   // ACCESS SELECT
   // The three sources never meet: configuration and the memory test run only
@@ -46,10 +47,22 @@ module ctr_sram #(
     end
   end
 
+  // MACRO CLOCK GATE
+  // The macro's Liberty charges its clock pin on every edge, read or not, so
+  // the macro is clocked only in a cycle with an access: lookup, configuration
+  // or memory test. The test enable is tied low: in shift, capture and the
+  // memory test the gate follows the same access enable as in function.
+  ctr_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (1'b0),
+    .gclk        (macro_clk)
+  );
+
   // MACRO
   if (WIDTH == 128) begin : g_wide
     fakeram_256x128 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
@@ -58,7 +71,7 @@ module ctr_sram #(
     );
   end else begin : g_narrow
     fakeram7_256x32 u_macro (
-      .clk     (clk),
+      .clk     (macro_clk),
       .ce_in   (ce),
       .we_in   (we),
       .addr_in (addr),
