@@ -9,6 +9,7 @@ include tools/tools.mk
 -include tb/bench.mk
 -include flow/flow.mk
 include scripts/targets.mk
+include scripts/clock_checks.mk
 
 # SOURCES
 PKG := rtl/ctr_pkg.sv

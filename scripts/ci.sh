@@ -36,6 +36,7 @@ wait
 passed=$(grep -c . "$log_dir/passed" 2>/dev/null || echo 0)
 failed=$(grep -c . "$log_dir/failed" 2>/dev/null || echo 0)
 step check-model make check-model
+step clock-checks make clock-checks
 
 # PARTITION TO GLOBAL PLACEMENT
 step synthesis make synth

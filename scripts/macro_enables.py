@@ -41,8 +41,10 @@ def main():
             part = re.match(r"u_part(\d+)\b", path)
             if not bank:
                 netlist.fail(f"macro {path} has no bank index")
+            if "clk" not in names:
+                netlist.fail(f"macro {path} has no clk")
             macros.append((path, int(part.group(1)) if part else None, int(bank[-1]),
-                           names["ce_in"].code, names["we_in"].code))
+                           names["ce_in"].code, names["we_in"].code, names["clk"].code))
         match = re.fullmatch(r"u_part(\d+)", path)
         if match and "lkp_valid" in names:
             lookups[int(match.group(1))] = names["lkp_valid"]
@@ -54,7 +56,8 @@ def main():
     # SAMPLES AT EACH RISING CLOCK EDGE
     # Values are taken from before the edge's time step, because zero-delay
     # registers change in the same step.
-    codes = {clock.code} | {m[3] for m in macros} | {m[4] for m in macros} | {v.code for v in lookups.values()}
+    codes = ({clock.code} | {m[3] for m in macros} | {m[4] for m in macros} | {m[5] for m in macros}
+             | {v.code for v in lookups.values()})
     value = dict.fromkeys(codes, "x")
     start = round(start_ns * 1e6 / unit)
     end = round(end_ns * 1e6 / unit)
@@ -62,12 +65,21 @@ def main():
     lookup_history = []
     pending = {}
     current_time = None
+    # Rising edges at each macro's clock pin, in the step of a rising edge of
+    # the ungated clock (by sample) and in any other step of the window.
+    macro_edges = []
+    stray_edges = dict.fromkeys((m[0] for m in macros), 0)
 
     def close_step():
+        rising = {m[0] for m in macros if pending.get(m[5]) == "1" and value[m[5]] == "0"}
         if pending.get(clock.code) == "1" and value[clock.code] == "0":
             in_window = start < current_time <= end
             lookup_history.append({part: value[v.code] for part, v in lookups.items()})
             samples.append((in_window, {m[0]: (value[m[3]], value[m[4]]) for m in macros}, len(lookup_history) - 1))
+            macro_edges.append(rising)
+        elif start < current_time <= end:
+            for path in rising:
+                stray_edges[path] += 1
         value.update(pending)
         pending.clear()
 
@@ -89,21 +101,49 @@ def main():
     if not window_samples:
         netlist.fail(f"no clock edge in the {window} window")
 
+    # CLOCK EDGES AT THE MACRO PINS
+    # An access is ce_in high at a rising edge of the ungated clock, and it
+    # must bring exactly one rising edge at the macro's clock pin in the same
+    # step. Each macro's edges and accesses are also totalled over the window.
+    accesses = dict.fromkeys(stray_edges, 0)
+    edges = dict(stray_edges)
+    unclocked = 0
+    unaccessed = sum(stray_edges.values())
+    for (in_window, pins, index), rising in zip(samples, macro_edges):
+        if not in_window:
+            continue
+        for path, (ce, we) in pins.items():
+            if ce == "1":
+                accesses[path] += 1
+            if path in rising:
+                edges[path] += 1
+            if ce == "1" and path not in rising:
+                unclocked += 1
+            elif ce != "1" and path in rising:
+                unaccessed += 1
+    unequal = sum(1 for path in accesses if accesses[path] != edges[path])
+    clock_status = 0 if unequal == unclocked == unaccessed == 0 else 1
+    clock_line = (f"{'PASS' if clock_status == 0 else 'FAIL'} {options.run} macro clock edges "
+                  f"{sum(edges.values())} for {sum(accesses.values())} accesses, {unequal} macros unequal, "
+                  f"{unaccessed} edges without an access, {unclocked} accesses without an edge "
+                  f"({len(macros)} macros, {len(window_samples)} cycles), limit 0")
+
     # CHECKS
-    status = 0
+    status = clock_status
     if options.run == "idle":
         enabled = sum(1 for s in window_samples for ce, we in s[1].values() if ce != "0")
         verdict = "PASS" if enabled == 0 else "FAIL"
         print(f"{verdict} macro enables in idle cycles {enabled} "
               f"({len(macros)} macros, {len(window_samples)} cycles), limit 0")
-        return 0 if enabled == 0 else 1
+        print(clock_line)
+        return 0 if enabled == 0 and status == 0 else 1
 
     writes = 0
     unread = 0
     missed = 0
     enabled = 0
     for in_window, pins, index in window_samples:
-        for path, part, bank, ce_code, we_code in macros:
+        for path, part, bank, ce_code, we_code, clk_code in macros:
             ce, we = pins[path]
             latency = options.part_latency if part is not None else options.linear_latency
             source = part if part is not None else 0
@@ -127,6 +167,7 @@ def main():
             status = 1
         print(f"{verdict} {options.run} {label} {count} "
               f"({len(macros)} macros, {len(window_samples)} cycles, {enabled} enables), limit 0")
+    print(clock_line)
     return status
 
 
