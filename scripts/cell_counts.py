@@ -10,7 +10,7 @@ KINDS = ["logic", "port buffers", "repair buffers", "hold buffers", "clock tree"
 
 # Instance names that the layout steps give their own cells.
 NAMED = [
-    (re.compile(r"^(clkbuf|clkload|cts_|clk_leaf_delay)"), "clock tree"),
+    (re.compile(r"^(clkbuf|clkload|cts_|clk_)"), "clock tree"),
     (re.compile(r"^hold\d"), "hold buffers"),
     (re.compile(r"^(input|output)\d+$"), "port buffers"),
     (re.compile(r"^(rebuffer|split|load_slew|max_length|max_cap|wire|scan_en_buffer|scan_out_buffer_|eco_)"),

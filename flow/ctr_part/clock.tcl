@@ -3,14 +3,33 @@ open_corners placed $::env(SDC) $corners
 
 # CLOCK TREE
 # The estimate for clock wires follows M5, which the trunks use, in place of
-# the platform's average of all layers. The memories stay on the clock net, so
-# that each gets a leaf of its own on the register tree.
+# the platform's average of all layers.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+set gates [memory_gates]
+detach_memory_gates $gates
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers
 detailed_placement
 check_placement
+
+# ingress registers and memory clocks
+set clock_tree_built 1
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
+estimate_parasitics -placement
+hang_ingress_gates [ingress_clock_pins [data_inputs]] [lindex $outside end] $hold_margin $setup_margin $ingress_reach
+estimate_parasitics -placement
+hang_memory_gates $gates [list [[ord::get_db_block] findNet clk]] $memory_buffer $row_halo $memory_reach $gate_delay_cells
+detailed_placement
+check_placement
+
+# SCAN RESTITCH
+scan_restitch $scan_chains $scan_max_length $scan_edge $build_dir/reports/scan_chains.txt
+detailed_placement
+check_placement
+check_flow_rules
 
 # tree report
 estimate_parasitics -placement
@@ -26,14 +45,13 @@ save_stage clock_tree
 
 # TIMING REPAIR
 # The port budgets count from the mean register arrival once the tree stands.
-set clock_tree_built 1
 read_constraints $::env(SDC)
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -25,7 +25,7 @@ if {$setup_misses + $hold_misses + $limit_misses + $markers > 0} {
   global_route -start_incremental
   repair_design
   repair_timing -setup -setup_margin 0
-  repair_timing -hold -hold_margin $eco_hold_margin
+  repair_hold $eco_hold_margin
   detailed_placement
   check_placement
   global_route -end_incremental

@@ -4,6 +4,7 @@ source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/corners.tcl
 source flow/lib/abstract.tcl
+source flow/lib/memory_clock.tcl
 
 set design ctr_part
 set build_dir build/ctr_part
@@ -49,10 +50,22 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set clock_slew 60
 set hold_margin 10
+set memory_buffer BUFx8_ASAP7_75t_L
+set ingress_reach 100.0               ;# from an ingress gate to its new tap
+set memory_reach 150.0                ;# from a memory's clock gate to its tap on the tree
+set gate_delay_cells {
+  HB4xp67_ASAP7_75t_L 60.0
+  HB3xp67_ASAP7_75t_L 48.0
+  HB2xp67_ASAP7_75t_L 36.0
+  HB1xp67_ASAP7_75t_L 26.0
+  BUFx2_ASAP7_75t_L 18.0
+}                                     ;# with their delay at SS into a gate's clock pin
 
 # ROUTING
 set layer_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # ECO
-set eco_hold_margin 5
+# On release 1.0, sign-off read the worst hold slack 5.7 ps below the flow's
+# final figure at SS and 1.4 ps below it at FF.
+set eco_hold_margin 6

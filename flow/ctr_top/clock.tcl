@@ -99,7 +99,6 @@ set gated_net [[$gate findITerm GCLK] getNet]
 set west_pins {}
 set east_pins {}
 set spine_loads {}
-set memory_pins {}
 foreach term [$gated_net getITerms] {
   set inst [$term getInst]
   if {$inst eq $gate} {
@@ -112,8 +111,6 @@ foreach term [$gated_net getITerms] {
     } else {
       lappend east_pins $term
     }
-  } elseif {$kind eq $memory} {
-    lappend memory_pins $term
   } else {
     lappend spine_loads $term
   }
@@ -136,24 +133,41 @@ foreach side {west east} pins [list $west_pins $east_pins] \
   move_loads $net $pins
 }
 
+# The spine's clock gates and its directly clocked registers get a root
+# buffer each, so that a delay ahead of the direct registers' root serves all
+# of them at once.
+set gate_loads {}
+set direct_loads {}
+foreach term $spine_loads {
+  if {[string match ICG* [[[$term getInst] getMaster] getName]]} {
+    lappend gate_loads $term
+  } else {
+    lappend direct_loads $term
+  }
+}
 set spine_buffer [clock_buffer clk_spine_root $clock_root_buffer [expr {$centre_x + 0.5}] [expr {$centre_y + 1.08}]]
 [$spine_buffer findITerm A] connect $gated_net
 set spine_net [clock_net clk_spine]
 [$spine_buffer findITerm Y] connect $spine_net
-move_loads $spine_net $spine_loads
+move_loads $spine_net $gate_loads
 
-# The tree builder would give the memories a tree of their own, clocked well
-# ahead of the registers, so their clock pins come off until the register tree
-# stands.
-foreach term $memory_pins {
-  $term disconnect
-}
+set direct_buffer [clock_buffer clk_direct_root $clock_root_buffer [expr {$centre_x + 0.5}] [expr {$centre_y - 1.08}]]
+[$direct_buffer findITerm A] connect $gated_net
+set direct_net [clock_net clk_direct]
+[$direct_buffer findITerm Y] connect $direct_net
+move_loads $direct_net $direct_loads
+puts "spine roots: [llength $gate_loads] clock gates, [llength $direct_loads] direct registers"
+
+# The tree builder would balance the memories' own gates as leaves, so they
+# come off the clock until the register tree stands.
+set gates [memory_gates]
+detach_memory_gates $gates
 
 # REGISTER TREES
 # Every clock gate behind the two roots needs its output listed, or its
 # registers get no tree.
 set tree_nets {}
-set nets {clk_spine clk_free}
+set nets {clk_spine clk_direct clk_free}
 while {[llength $nets] > 0} {
   set nets [lassign $nets name]
   lappend tree_nets $name
@@ -173,62 +187,6 @@ set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 set_max_transition $clock_slew [get_clocks tck] -clock_path
 clock_tree_synthesis -clk_nets $tree_nets -root_buf $clock_root_buffer -buf_list $clock_buffers
 
-# Each memory joins the nearest leaf of the spine's own tree, never one behind
-# a clock gate.
-set leaves {}
-set nets [list $spine_net]
-while {[llength $nets] > 0} {
-  set nets [lassign $nets net]
-  foreach term [$net getITerms] {
-    set inst [$term getInst]
-    if {[$term isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set output [[$inst findITerm Y] getNet]
-    lappend nets $output
-    foreach load [$output getITerms] {
-      if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
-        lappend leaves $inst
-        break
-      }
-    }
-  }
-}
-foreach term $memory_pins {
-  set pin [$term getBBox]
-  set x [$pin xMin]
-  set y [$pin yMin]
-  set nearest {}
-  set best inf
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best} {
-      set best $distance
-      set nearest $leaf
-    }
-  }
-  # A buffer of its own beside the pin, fed like the nearest leaf, keeps the
-  # memory's large clock pin off the leaf's registers.
-  set memory [$term getInst]
-  set index [lsearch $memory_pins $term]
-  set outline [$memory getBBox]
-  if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
-    set buffer_x [expr {[microns [$outline xMin]] - $row_halo - 2.0}]
-  } else {
-    set buffer_x [expr {[microns [$outline xMax]] + $row_halo + 1.0}]
-  }
-  set buffer [clock_buffer clk_memory_$index $memory_buffer $buffer_x [microns [$pin yMin]]]
-  $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  set net [clock_net clk_memory_net_$index]
-  [$buffer findITerm Y] connect $net
-  $term connect $net
-  puts "memory clock: [$memory getName] beside [$nearest getName], [format %.1f [microns $best]] um away"
-}
-detailed_placement
-check_placement
-
 # INSERTION DELAY
 # The partitions' registers see the top's wire to the clock pin plus the
 # insertion delay inside the partition, and the spine's tree leaves its direct
@@ -246,17 +204,26 @@ set spine_times [lsort -real [arrivals [dict get $groups clk_spine] slow]]
 set target [lindex $spine_times [expr {int($target_share * [llength $spine_times])}]]
 puts [format "target arrival %.1f ps" $target]
 
-foreach root {clk_free clk_htree} {
+# The register branches are delayed until their late registers reach the
+# target, as the spine's are, and the H-tree until its mean does.
+proc branch_arrival {groups root share} {
+  if {$root eq "clk_htree"} {
+    return [dict get [group_means $groups slow] $root]
+  }
+  set times [lsort -real [arrivals [dict get $groups $root] slow]]
+  return [lindex $times [expr {int($share * [llength $times])}]]
+}
+foreach root {clk_free clk_direct clk_htree} {
   set count 0
   set step $delay_step
-  set arrival [dict get [group_means $groups slow] $root]
+  set arrival [branch_arrival $groups $root $target_share]
   while {$target - $arrival > $step / 2} {
     insert_buffer -load_pins [get_pins ${root}_root/A] -buffer_cell $delay_buffer \
       -buffer_name ${root}_delay -net_name ${root}_delay_net
     incr count
     estimate_parasitics -placement
     set before $arrival
-    set arrival [dict get [group_means $groups slow] $root]
+    set arrival [branch_arrival $groups $root $target_share]
     set step [expr {$arrival - $before}]
     if {$step <= 0} {
       error "a delay buffer on $root added no delay"
@@ -265,8 +232,57 @@ foreach root {clk_free clk_htree} {
   puts "$root: $count delay buffers"
 }
 
+# gates
+# A clock gate whose registers all arrive early is delayed as a whole by one
+# delay cell ahead of its clock pin, sized to what its latest register lacks.
+# The gate's pin is a light load, so a slow delay cell serves where buffers on
+# its output would take two to four cells.
+set delay_cells {}
+foreach {cell delay} $gate_delay_cells {
+  lappend delay_cells [list $cell $delay]
+}
+for {set round 1} {$round <= $leaf_rounds} {incr round} {
+  set early 0
+  foreach gate [gates_below clk_spine] {
+    set pins [gate_registers $gate]
+    if {[llength $pins] == 0} {
+      continue
+    }
+    set lack [expr {$target - [tcl::mathfunc::max {*}[arrivals $pins slow]]}]
+    set chosen {}
+    foreach entry $delay_cells {
+      if {[lindex $entry 1] <= $lack + $delay_step / 4} {
+        set chosen [lindex $entry 0]
+        break
+      }
+    }
+    if {$chosen ne ""} {
+      insert_buffer -load_pins [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] -buffer_cell $chosen \
+        -buffer_name clk_gate_delay -net_name clk_gate_delay_net
+      incr early
+    }
+  }
+  puts "gate round $round: $early gates delayed"
+  if {$early == 0} {
+    break
+  }
+  estimate_parasitics -placement
+}
+
 # leaves
-set registers [concat [dict get $groups clk_spine] [dict get $groups clk_free]]
+# A leaf's delay buffer is the cell that drives the leaf, so that the leaf
+# keeps the slew that the tree builder gave it.
+proc leaf_driver_master {net} {
+  foreach pin [get_pins -of_objects [get_nets $net] -filter "direction == output"] {
+    set master [get_property [get_cells -of_objects $pin] ref_name]
+    if {[string match BUF* $master]} {
+      return $master
+    }
+  }
+  return $::delay_buffer
+}
+set groups [clock_groups]
+set registers [concat [dict get $groups clk_spine] [dict get $groups clk_direct] [dict get $groups clk_free]]
 for {set round 1} {$round <= $leaf_rounds} {incr round} {
   set leaves [dict create]
   foreach pin $registers time [arrivals $registers slow] {
@@ -275,7 +291,7 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
   set early 0
   dict for {net sinks} $leaves {
     if {[mean [lmap sink $sinks {lindex $sink 1}]] < $target - $delay_step / 2} {
-      insert_buffer -load_pins [lmap sink $sinks {lindex $sink 0}] -buffer_cell $delay_buffer \
+      insert_buffer -load_pins [lmap sink $sinks {lindex $sink 0}] -buffer_cell [leaf_driver_master $net] \
         -buffer_name clk_leaf_delay -net_name clk_leaf_delay_net
       incr early
     }
@@ -289,7 +305,33 @@ for {set round 1} {$round <= $leaf_rounds} {incr round} {
 detailed_placement
 check_placement
 
+# ingress registers
+# The port budgets need the reference register, so the constraints are read
+# on the balanced tree. The partitions' outputs count as inputs here.
+read_constraints $::env(SDC)
+set_propagated_clock [all_clocks]
+set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
+set sources [data_inputs]
+foreach pin [get_pins -of_objects [get_cells -filter "ref_name == $partition"] -filter "direction == output"] {
+  lappend sources $pin
+}
+hang_ingress_gates [ingress_clock_pins $sources] [lindex $::core end] $hold_margin $setup_margin $ingress_reach
+
+# memory clocks
+estimate_parasitics -placement
+hang_memory_gates $gates [list $spine_net $direct_net] $memory_buffer $row_halo $memory_reach $gate_delay_cells
+detailed_placement
+check_placement
+
+# SCAN RESTITCH
+scan_restitch $scan_chains $scan_max_length $scan_edge $build_dir/reports/scan_chains.txt
+detailed_placement
+check_placement
+check_flow_rules
+
+estimate_parasitics -placement
+set groups [clock_groups]
 report_clock_tree $corners
 report_global_skew $groups $corners
 foreach corner $corners {
@@ -310,7 +352,7 @@ set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -28,11 +28,43 @@ foreach inst [$block getInsts] {
 
 global_route -start_incremental
 
+# ROUTER MARKERS
+# Nets that the routing stage left with markers lose their wires, so that
+# the incremental route lays them again. A marker at a partition pin came
+# from a wire that reached the pin from another layer, so a buffer beside the
+# pin lets the router come in along the pin's own track.
+foreach name [route_marker_nets $build_dir/reports/route_drc.rpt] {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  odb::dbWire_destroy [$net getWire]
+  puts "eco: wires of $name laid again for a router marker"
+  foreach term [$net getITerms] {
+    set inst [$term getInst]
+    if {[[$inst getMaster] getName] ne $partition || [$term isOutputSignal]} {
+      continue
+    }
+    set pin [$term getBBox]
+    set outline [$inst getBBox]
+    set y [microns [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+    if {[$pin xMin] - [$outline xMin] < [$outline xMax] - [$pin xMax]} {
+      set x [expr {[microns [$outline xMin]] - 3.0}]
+    } else {
+      set x [expr {[microns [$outline xMax]] + 1.0}]
+    }
+    set pin_name [get_full_name [get_cells [$inst getName]]]/[[$term getMTerm] getName]
+    insert_buffer -load_pins [get_pins $pin_name] -buffer_cell BUFx2_ASAP7_75t_L -location [list $x $y] \
+      -buffer_name eco_pin_buffer -net_name eco_pin_net
+    puts "eco: buffer beside $pin_name"
+  }
+}
+
 # PORT BUFFERS
 # Placement buffers the ports, but leaves out trst_n, which only the TAP's
 # asynchronous resets read, and sign-off found it meeting logic with no
 # buffer. Every input port other than a clock source whose net reaches a cell
-# other than a buffer gets one ahead of its loads.
+# other than a buffer or a delay cell gets one ahead of its loads.
 set clock_ports {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
@@ -48,7 +80,7 @@ foreach port [get_ports -filter "direction == input"] {
   set loads [get_pins -of_objects $net -filter "direction == input"]
   set bare [lmap pin $loads {
     set cell [get_property [get_cells -of_objects $pin] ref_name]
-    if {[string match BUF* $cell]} continue
+    if {[regexp {^(BUF|HB)} $cell]} continue
     set cell
   }]
   if {[llength $bare]} {
@@ -74,8 +106,7 @@ foreach line [split [read $sdc_file] \n] {
 }
 close $sdc_file
 repair_timing -setup -setup_margin 0
-set eco_hold_margin 15
-repair_timing -hold -hold_margin $eco_hold_margin
+repair_hold $eco_hold_margin
 
 # Cells that the repair neither added nor resized are locked, so that
 # detailed placement moves only the new and resized ones.

@@ -4,6 +4,7 @@ source flow/lib/checks.tcl
 source flow/lib/floorplan.tcl
 source flow/lib/corners.tcl
 source flow/lib/abstract.tcl
+source flow/lib/memory_clock.tcl
 source flow/ctr_top/partition.tcl
 source flow/ctr_top/skew.tcl
 
@@ -68,11 +69,25 @@ set corners {slow fast}
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx12f_ASAP7_75t_L
 set memory_buffer BUFx8_ASAP7_75t_L
+set ingress_reach 100.0               ;# from an ingress gate to its new tap
+set memory_reach 100.0                ;# from a memory's clock gate to its tap on the tree
 set delay_buffer BUFx4_ASAP7_75t_L    ;# steps that match the partitions' insertion delay
 set delay_step 20.0
+set gate_delay_cells {
+  HB4xp67_ASAP7_75t_L 60.0
+  HB3xp67_ASAP7_75t_L 48.0
+  HB2xp67_ASAP7_75t_L 36.0
+  HB1xp67_ASAP7_75t_L 26.0
+  BUFx2_ASAP7_75t_L 18.0
+}                                     ;# with their delay at SS into a gate's clock pin
 set target_share 0.97                 ;# of the spine's registers at or before the target arrival
 set leaf_rounds 10
 set trunk_buffers 2                   ;# from the clock pin to the root gate
 set clock_slew 60
 set global_skew 100                   ;# both levels' registers at each corner
 set hold_margin 10
+
+# ECO
+# On release 1.0, sign-off read the worst hold slack 1.0 ps below the flow's
+# final figure at FF and 1.2 ps above it at SS, so the ECO keeps 2 ps.
+set eco_hold_margin 2

@@ -2,11 +2,35 @@
 
 # Register clock pins by the root that clocks them: the partitions' clock pins
 # behind the H-tree (clk_htree), the registers behind the free-running branch
-# (clk_free) and all others, memories included (clk_spine).
+# (clk_free), those clocked directly off the spine's gated clock (clk_direct)
+# and all others, memories included (clk_spine).
 proc clock_groups {} {
-  set block [ord::get_db_block]
-  set free [dict create]
-  set nets [list [$block findNet clk_free]]
+  set owner [dict create]
+  foreach root {clk_free clk_direct} {
+    foreach inst [insts_below [[ord::get_db_block] findNet $root] 1] {
+      dict set owner [$inst getName] $root
+    }
+  }
+
+  set groups [dict create clk_htree {} clk_spine {} clk_direct {} clk_free {}]
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] getName] eq "ctr_part"} {
+      dict lappend groups clk_htree $pin
+    } elseif {[dict exists $owner [$inst getName]]} {
+      dict lappend groups [dict get $owner [$inst getName]] $pin
+    } else {
+      dict lappend groups clk_spine $pin
+    }
+  }
+  return $groups
+}
+
+# The clocked instances below a net, through buffers and, with through_gates,
+# through clock gates too.
+proc insts_below {net through_gates} {
+  set found {}
+  set nets [list $net]
   while {[llength $nets] > 0} {
     set nets [lassign $nets net]
     foreach term [$net getITerms] {
@@ -14,30 +38,52 @@ proc clock_groups {} {
         continue
       }
       set inst [$term getInst]
-      if {[regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+      set kind [[$inst getMaster] getName]
+      if {[string match BUF* $kind] || ($through_gates && [string match ICG* $kind])} {
         foreach output [$inst getITerms] {
           if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
             lappend nets [$output getNet]
           }
         }
       } else {
-        dict set free [$inst getName] 1
+        lappend found $inst
       }
     }
   }
+  return $found
+}
 
-  set groups [dict create clk_htree {} clk_spine {} clk_free {}]
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] getName] eq "ctr_part"} {
-      dict lappend groups clk_htree $pin
-    } elseif {[dict exists $free [$inst getName]]} {
-      dict lappend groups clk_free $pin
-    } else {
-      dict lappend groups clk_spine $pin
+# The clock gates that hang on a root's tree.
+proc gates_below {root} {
+  set gates {}
+  set nets [list [[ord::get_db_block] findNet $root]]
+  while {[llength $nets] > 0} {
+    set nets [lassign $nets net]
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        continue
+      }
+      set inst [$term getInst]
+      set kind [[$inst getMaster] getName]
+      if {[string match BUF* $kind]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match ICG* $kind]} {
+        lappend gates $inst
+      }
     }
   }
-  return $groups
+  return $gates
+}
+
+# Register clock pins behind a clock gate.
+proc gate_registers {gate} {
+  set pins {}
+  foreach inst [insts_below [[$gate findITerm GCLK] getNet] 1] {
+    foreach pin [get_pins -quiet -of_objects [get_cells [get_full_name [get_cells [$inst getName]]]] -filter "is_register_clock == 1"] {
+      lappend pins $pin
+    }
+  }
+  return $pins
 }
 
 # ARRIVALS

@@ -80,3 +80,14 @@ proc check_route_report {report} {
     error "routing: $markers markers in $report"
   }
 }
+
+# Nets named in a router report's markers.
+proc route_marker_nets {report} {
+  set file [open $report]
+  set nets {}
+  foreach {all name} [regexp -all -inline -line {^\s*srcs:.*?net:(\S+)} [read $file]] {
+    lappend nets $name
+  }
+  close $file
+  return [lsort -unique $nets]
+}

@@ -47,6 +47,16 @@ proc bar_cells {} {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4* ICG* SDF*}
 }
 
+# Hold repair may use the kit's delay cells, which give two to three buffers'
+# delay in one cell. They stay barred for every other repair, which would take
+# them as small buffers.
+proc repair_hold {margin} {
+  set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+  unset_dont_use $cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $cells
+}
+
 # STAGES
 
 proc open_netlist {netlist sdc} {

@@ -38,13 +38,20 @@ proc scan_swap {excluded} {
 }
 
 # Synthesis ties the test enable of inferred clock gates low. In shift mode every
-# gated register must see the scan clock, so those pins go to test_mode.
+# gated register must see the scan clock, so those pins go to test_mode. A
+# memory's own gate keeps its test enable low: the memory holds no scan flop,
+# and it is clocked only on an access in every mode.
 proc open_clock_gates {} {
   set block [ord::get_db_block]
   set test_mode [port_net test_mode]
   set opened 0
+  set memory_gates 0
   foreach inst [$block getInsts] {
     if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[drives_memory $inst]} {
+      incr memory_gates
       continue
     }
     set enable [$inst findITerm SE]
@@ -58,7 +65,20 @@ proc open_clock_gates {} {
     }
   }
   remove_idle_ties
-  puts "clock gates: $opened test enables on test_mode"
+  puts "clock gates: $opened test enables on test_mode, $memory_gates memory gates left as built"
+}
+
+proc drives_memory {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[string match fakeram* [[[$term getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 # Flops that shift must not take: those on the excluded clocks and those that
@@ -263,4 +283,189 @@ proc remove_idle_ties {} {
 proc tied_input {inst} {
   set net [[$inst findITerm A] getNet]
   return [expr {$net ne "NULL" && [tied_low $net]}]
+}
+
+# SCAN RESTITCH
+
+# Once the clock tree stands, the chains are stitched again along its leaves:
+# neighbours in a chain share a leaf wherever they can, so that shift paths
+# need no hold buffers between leaves that arrive apart. The leaves are taken
+# in order across the scan port edge and cut into chains of equal length, and
+# each chain runs out and back over its leaves, so that it starts and ends near
+# its own ports.
+proc scan_restitch {chains max_length edge report} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set groups [dict create]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$edge eq "east"} {
+      set flop [list $inst $y [expr {[$die xMax] - $x}]]
+    } else {
+      set flop [list $inst $x [expr {[$die yMax] - $y}]]
+    }
+    set leaf [[$inst findITerm CLK] getNet]
+    dict lappend groups [$leaf getName] $flop
+    incr count
+  }
+
+  # leaves across the edge
+  set leaves {}
+  dict for {leaf members} $groups {
+    set along [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 1}]] / [llength $members]}]
+    set depth [expr {[tcl::mathop::+ {*}[lmap flop $members {lindex $flop 2}]] / [llength $members]}]
+    lappend leaves [list $leaf $along $depth [lsort -integer -index 2 $members]]
+  }
+  set leaves [lsort -integer -index 1 $leaves]
+
+  # ports along the edge
+  set order {}
+  for {set chain 0} {$chain < $chains} {incr chain} {
+    set box [[$block findBTerm "scan_in\[$chain\]"] getBBox]
+    set position [expr {$edge eq "east" ? [$box yMin] : [$box xMin]}]
+    lappend order [list $chain $position]
+  }
+  set order [lsort -integer -index 1 $order]
+
+  # chains of equal length, cut from the leaves in order
+  set queue {}
+  foreach leaf $leaves {
+    foreach flop [lindex $leaf 3] {
+      lappend queue [list {*}$flop [lindex $leaf 0] [lindex $leaf 1] [lindex $leaf 2]]
+    }
+  }
+  set first 0
+  set lengths {}
+  set crossings_total 0
+  set file [open $report w]
+  for {set strip 0} {$strip < $chains} {incr strip} {
+    set chain [lindex $order $strip 0]
+    set length [expr {$count / $chains + ($strip < $count % $chains)}]
+    set members [lrange $queue $first [expr {$first + $length - 1}]]
+    incr first $length
+
+    # out over the leaves of the lower half of the strip, back over the rest
+    set parts [dict create]
+    foreach flop $members {
+      dict lappend parts [lindex $flop 3] $flop
+    }
+    set pieces {}
+    dict for {leaf flops} $parts {
+      lappend pieces [list $leaf [lindex $flops 0 4] [lindex $flops 0 5] $flops]
+    }
+    set pieces [lsort -integer -index 1 $pieces]
+    set half [expr {([llength $pieces] + 1) / 2}]
+    set outward [lsort -integer -index 2 [lrange $pieces 0 [expr {$half - 1}]]]
+    set inward [lsort -integer -decreasing -index 2 [lrange $pieces $half end]]
+    set path {}
+    foreach piece $outward {
+      foreach flop [lsort -integer -index 2 [lindex $piece 3]] {
+        lappend path [lindex $flop 0]
+      }
+    }
+    foreach piece $inward {
+      foreach flop [lsort -integer -decreasing -index 2 [lindex $piece 3]] {
+        lappend path [lindex $flop 0]
+      }
+    }
+    relink_chain $chain $path
+    lappend lengths $length
+    set crossings [expr {[llength $pieces] - 1}]
+    incr crossings_total $crossings
+    puts $file "chain $chain length $length leaves [llength $pieces] first [[lindex $path 0] getName] last [[lindex $path end] getName]"
+  }
+  close $file
+  remove_unread_scan_nets
+  global_connect
+  set longest [tcl::mathfunc::max {*}$lengths]
+  if {$longest > $max_length} {
+    puts "scan restitch: chains of $longest, over $max_length"
+  }
+  puts "scan restitch: $count flops on [dict size $groups] leaves in $chains chains of [tcl::mathfunc::min {*}$lengths] to $longest, $crossings_total steps between leaves"
+}
+
+# Hands each flop's QN to the next scan input again, and the last to the
+# chain's port buffer.
+proc relink_chain {chain path} {
+  set block [ord::get_db_block]
+  set source [port_net "scan_in\[$chain\]"]
+  foreach flop $path {
+    set term [$flop findITerm SI]
+    set old [$term getNet]
+    if {$old ne "NULL" && $old ne $source} {
+      $term disconnect
+    }
+    if {[$term getNet] eq "NULL"} {
+      $term connect $source
+    }
+    set source [output_net $flop QN]
+  }
+  # Timing repair may have removed the port buffer and let a flop drive the
+  # port, in which case a new one takes the flop's place.
+  set buffer [$block findInst "scan_out_buffer_$chain"]
+  if {$buffer eq "NULL"} {
+    set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
+    foreach term [$port_net getITerms] {
+      if {[$term isOutputSignal]} {
+        $term disconnect
+      }
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] "scan_out_buffer_$chain"]
+    [$buffer findITerm Y] connect $port_net
+  }
+  set term [$buffer findITerm A]
+  set old [$term getNet]
+  if {$old ne $source} {
+    if {$old ne "NULL"} {
+      $term disconnect
+    }
+    $term connect $source
+  }
+  lassign [[lindex $path end] getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# Buffers that placement put on the old scan nets, and the flops' own scan
+# output nets, are removed once nothing reads them.
+proc remove_unread_scan_nets {} {
+  set block [ord::get_db_block]
+  set removed 0
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net ne "NULL"} {
+        if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0 || [$net getSigType] ne "SIGNAL"} {
+          continue
+        }
+        odb::dbNet_destroy $net
+      }
+      odb::dbInst_destroy $inst
+      incr removed
+      set changed 1
+    }
+  }
+  set nets 0
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm QN] getNet]
+    if {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+      odb::dbNet_destroy $net
+      incr nets
+    }
+  }
+  puts "scan restitch: $removed unread buffers and $nets unread flop outputs removed"
 }
