@@ -179,3 +179,64 @@ Second review
      - Every core reset clears ``tables_valid``. A core reset ends the run,
        and the TAP reads it as aborted.
      - ``bist`` (core reset in mid-run)
+
+Review of the release 1.1 plan
+------------------------------
+
+The plan for release 1.1 (memory clock gates, and hold, repair and delay
+buffers cut at their cause) was reviewed before the changes were made. Its
+four cases are below. Sign-off runs are the whole runs of release 1.1 at each
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A memory's clock gate hung on the macro pin drives the 25 fF pin alone.
+       Layout may not resize the gate, so clock slew at TT comes to about 90
+       to 100 ps against the 60 ps limit, and the gate adds about 80 ps to
+       memories that already arrive late.
+     - serious
+     - The gate is a node of the tree: a buffer beside the macro pin drives
+       the pin, and the gate hangs on the tap of the register tree that
+       lands the pin at the mean arrival of the registers that the memory
+       exchanges data with, with a delay cell ahead of it for what an early
+       tap leaves.
+     - sign-off ``clocks`` (clock-pin slew) and ``slack`` at both levels;
+       the layout log's ``memory clock`` lines
+   * - P2
+     - A skew-balancing delay at the root gate balances nothing: the root
+       gate feeds every gated subtree and the partitions as well as the
+       directly clocked registers, which the spine leaves about 80 ps ahead.
+     - serious
+     - The directly clocked registers get a root buffer of their own, and the
+       delay goes there. A clock gate whose registers are all early gets one
+       delay cell ahead of its clock pin. Leaf delays are kept for what
+       remains.
+     - ``flat-timing`` (global skew at SS and FF over both levels) and the
+       clock stage's own skew check
+   * - P3
+     - The ECO stage repairs hold with a 15 ps margin on every endpoint, scan
+       inputs included, and adds thousands of buffers for 193 endpoints below
+       that margin.
+     - moderate
+     - The margin is the measured difference between the flow's and
+       sign-off's worst hold slack on release 1.0: 2 ps at the top and 6 ps
+       in the partition.
+     - sign-off ``slack`` (hold at SS and FF) at both levels
+   * - P4
+     - With a gate at every memory, the locked testbench's idle check, which
+       counts memory clock edges while asleep, no longer sees the root gate
+       held open, and its other checks count enables, not edges.
+     - serious
+     - New checks count each memory's clock edges against its accesses in
+       every window, and the root gate's output edges while asleep.
+     - ``make clock-checks``, ``clock-checks-faults`` (each check seen
+       failing on a gate held open) and ``clock-mutants`` (root gate stuck
+       open killed)

@@ -223,6 +223,18 @@ cycle. The gate's latch closes at the rising edge of its own clock pin, which
 layout hangs about one buffer level ahead of the registers' leaves, so at SS
 the enable has the period less that lead and a few gate delays.
 
+The gate is a node of the clock tree, not a cell on the macro pin. The gate
+cell may not be resized, and on the 25 fF macro pin alone it would give about
+90 to 100 ps of clock slew at TT against the 60 ps limit. Layout therefore
+places a BUFx8 beside the macro's clock pin to drive it, puts the gate beside
+that buffer, and hangs the gate on the tap of the register tree that brings
+the macro pin to the mean arrival of the registers that launch its inputs and
+capture its outputs. Where the best tap is early, one or two delay cells
+ahead of the gate take up the rest. The budget for each macro is one gate, one
+buffer and at most two delay cells, 40 to 120 cells for the block, and a macro
+pin within 20 ps of its registers' mean arrival, well inside the 100 ps of
+global skew.
+
 Clocks and resets
 -----------------
 
@@ -262,7 +274,16 @@ slack. An H-tree from the gate feeds the four partition ``clk`` pins, which
 sit near the centre so that the top's wires to them match, and the spine's own
 tree. The top's registers are delayed to match the partitions' internal
 insertion delay. Global skew over every ``core_clk`` flop and macro clock pin
-is held to 100 ps. ``tck`` gets a small tree of its own from a root buffer
+is held to 100 ps.
+
+The spine's tree has two roots behind the gate: one for its clock gates and
+one for its directly clocked registers, which would otherwise arrive about
+80 ps ahead of the gated ones. The skew-balancing delay goes where it serves
+the most registers at once: on the direct registers' own root, then one delay
+cell ahead of each clock gate whose registers all arrive early, sized to what
+its latest register lacks, and only then on single leaves. A delay at the
+root gate would balance nothing, because the gate feeds every branch and the
+partitions alike. ``tck`` gets a small tree of its own from a root buffer
 near its pin to the TAP's 60 clock pins, under the same 60 ps clock slew
 limit, and ``trst_n`` reaches the TAP's reset flops through a port buffer.
 
@@ -404,7 +425,9 @@ Test
 
 Every ``core_clk`` flop is scanned: mux-D scan flops are swapped in after the
 floorplan, so that placed timing counts them, and stitched by location after
-global placement. A chain holds at most 300 flops, and all chains of both
+global placement. Once the clock tree stands, the chains are stitched again
+along its leaves, so that neighbours in a chain share a leaf and shift paths
+need no hold buffers between leaves that arrive apart. A chain holds at most 300 flops, and all chains of both
 levels lie within 10% of one length. The partition's 16 chains go to top ports
 unchanged. The top has 39 of its own, a number set by its flop count (about
 8,700 flops at the first synthesis, 222 a chain as in the partition). ASAP7's

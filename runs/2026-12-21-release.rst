@@ -1,10 +1,10 @@
 Release 1.0: make signoff from a clean checkout
 ===============================================
 
-The release commit ``de79a15`` (tag ``v1.0``) was cloned into an empty
-folder and built with an empty home folder and no build folder::
+The release commit ``de79a15`` was cloned into an empty folder beside the
+working copy and built with an empty home folder and no build folder::
 
-    git clone /work/main release && cd release
+    git clone . ../release && git -C ../release checkout de79a15 && cd ../release
     HOME=$(mktemp -d) make signoff
     make handoff && make handoff-check && make handoff-faults
     make targets-table TARGET_STAGE=final TARGET_RUN="make signoff, release 1.0" \
