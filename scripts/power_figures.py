@@ -71,10 +71,14 @@ def read_drop(level, path):
         report = json.load(file)
     if report.get("top") != level:
         netlist.fail(f"{path} is the sign-off report of {report.get('top')}, not of {level}")
-    drop = report.get("figures", {}).get("ir_drop_pct")
+    figures = report.get("figures", {})
+    drop = figures.get("ir_drop_pct")
     if not isinstance(drop, (int, float)):
         netlist.fail(f"{path} gives no figure ir_drop_pct")
-    return float(drop)
+    power = figures.get("power_mw")
+    if not isinstance(power, (int, float)) or power <= 0.0:
+        netlist.fail(f"{path} gives no positive figure power_mw")
+    return float(drop), float(power)
 
 
 def pairs(entries, option):
@@ -137,11 +141,21 @@ def main():
         figures.append((f"current_per_bump_{rail}", current * 1e3 / bumps[rail], "mA"))
 
     # STATIC DROP
+    # Static drop is linear in current. The top's sign-off run takes its own
+    # power for the whole block, so where that is below the budget's load,
+    # both levels' drops are scaled up by the ratio; they are never scaled
+    # down.
     figures.append(("drop_budget", options.drop_budget, "%"))
-    for level, path in reports.items():
-        drop = read_drop(level, path)
-        figures.append((f"drop_{level}", drop, "%"))
-        figures.append((f"drop_{level}_budget_share", 100.0 * drop / options.drop_budget, "%"))
+    drops = {level: read_drop(level, path) for level, path in reports.items()}
+    if "ctr_top" not in drops:
+        netlist.fail("no sign-off report of ctr_top, whose power covers the whole block")
+    scale = max(1.0, peak * 1e3 / drops["ctr_top"][1])
+    figures.append(("drop_signoff_power", drops["ctr_top"][1], "mW"))
+    figures.append(("drop_scale", scale, "x"))
+    for level, (drop, power) in drops.items():
+        figures.append((f"drop_{level}_signoff", drop, "%"))
+        figures.append((f"drop_{level}", drop * scale, "%"))
+        figures.append((f"drop_{level}_budget_share", 100.0 * drop * scale / options.drop_budget, "%"))
 
     with open(options.output, "w") as file:
         for name, value, unit in figures:

@@ -22,6 +22,8 @@ def main():
     parser.add_argument("--idle", required=True)
     parser.add_argument("--idle-limit", type=float, default=15.0, help="percent of full load")
     parser.add_argument("--quarter-limit", type=float, default=40.0, help="percent of full load")
+    parser.add_argument("--memory-quarter-limit", type=float, default=40.0,
+                        help="memory power at quarter load, percent of memory power at full load")
     parser.add_argument("--label", default="", help="netlist and parasitics, for the output")
     options = parser.parse_args()
 
@@ -39,6 +41,21 @@ def main():
         if verdict == "FAIL":
             status = 1
         print(f"{verdict} {name} power {ratio:.2f}% of full load ({power * 1e3:.4f} mW), limit <= {limit:g}%")
+
+    # Each memory is clocked only on an access, so its power follows the load.
+    memory_full = read_figures(options.workload).get("macro_w")
+    memory_quarter = read_figures(options.quarter).get("macro_w")
+    if memory_full is None or memory_quarter is None:
+        netlist.fail("the power figures give no memory power")
+    if memory_full <= 0.0:
+        netlist.fail("full-load memory power is not positive")
+    ratio = 100.0 * memory_quarter / memory_full
+    limit = options.memory_quarter_limit
+    verdict = "PASS" if ratio <= limit else "FAIL"
+    if verdict == "FAIL":
+        status = 1
+    print(f"{verdict} quarter-load memory power {ratio:.2f}% of full load ({memory_quarter * 1e3:.4f} mW "
+          f"against {memory_full * 1e3:.4f} mW), limit <= {limit:g}%")
     return status
 
 

@@ -28,9 +28,13 @@ ROWS = {
     "bumps_VSS": ("VSS bumps", "bumps"),
     "current_per_bump_VSS": ("Current per VSS bump", "power"),
     "drop_budget": ("Static drop budget, both levels", "fixed"),
-    "drop_ctr_top": ("Static drop inside ctr_top, worse rail", "signoff ctr_top"),
+    "drop_signoff_power": ("Whole-block power of the top's sign-off run", "signoff ctr_top"),
+    "drop_scale": ("Drop scale to the load above", "power"),
+    "drop_ctr_top_signoff": ("Static drop inside ctr_top at sign-off, worse rail", "signoff ctr_top"),
+    "drop_ctr_top": ("Static drop inside ctr_top at the load above", "signoff ctr_top"),
     "drop_ctr_top_budget_share": ("ctr_top drop, share of the budget", "signoff ctr_top"),
-    "drop_ctr_part": ("Static drop inside ctr_part, worse rail", "signoff ctr_part"),
+    "drop_ctr_part_signoff": ("Static drop inside ctr_part at sign-off, worse rail", "signoff ctr_part"),
+    "drop_ctr_part": ("Static drop inside ctr_part at the load above", "signoff ctr_part"),
     "drop_ctr_part_budget_share": ("ctr_part drop, share of the budget", "signoff ctr_part"),
 }
 
@@ -105,8 +109,10 @@ def main():
         "only, so their power is an estimate and their leakage at SS and FF is the",
         "typical figure. The currents are those of the whole block at the load",
         "above and the TT supply, shared evenly by the bumps of each rail. Each",
-        "drop is the sign-off figure ir_drop_pct of its level, at the sign-off",
-        "run's own power.",
+        "drop is the sign-off figure ir_drop_pct of its level at the sign-off",
+        "run's own power, scaled by the ratio of the load above to the whole-block",
+        "power of the top's sign-off run where that is lower, since static drop is",
+        "linear in current.",
     ]
     with open(options.output, "w") as file:
         file.write("\n".join(lines) + "\n")

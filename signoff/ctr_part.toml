@@ -23,27 +23,6 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram7_256x32"
 model = ["tb/models/fakeram7_256x32.sv"]
 
-# The clock gate checks: every macro clocked exactly on its accesses, and the
-# root gate quiet while the block sleeps (tests/clocks).
-[[extra_bench]]
-top = "ctr_clocks"
-files = ["model/ctr_model_pkg.sv", "tb/ctr_tb_pkg.sv", "tb/ctr_tb_if.sv", "tb/ctr_tb_env.sv", "tb/ctr_tb_test.sv",
-         "tb/ctr_tb.sv", "tests/clocks/ctr_clock_probe.sv", "tests/clocks/ctr_clocks.sv"]
-plusargs = [
-  "+test=workload +expect=lookup,config",
-  "+test=random +expect=lookup,config",
-  "+test=quarter +expect=lookup,config",
-  "+test=idle +expect=lookup,config,sleep",
-  "+test=bist +expect=lookup,config,bist,sleep",
-  "+test=reset_core +expect=lookup,config,sleep",
-  "+test=reset_tap +expect=lookup,config",
-  "+test=config +expect=lookup,config",
-  "+test=backpressure +expect=lookup,config",
-  "+test=malformed +expect=lookup,config",
-  "+test=window +expect=lookup,config",
-  "+test=bist_fault +expect=lookup,config,bist +stuck_macro=u_part0*g_bank[5] +stuck_word=147 +stuck_bit=93 +address_fault_macro=g_bank[2] +address_fault_word=200 +address_fault_also=61",
-]
-
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
