@@ -6,18 +6,18 @@ ctr_part,bench_power_end_ns,13947.3
 ctr_part,bench_power_start_ns,11947.7
 ctr_part,bench_quarter_end_ns,13660.3
 ctr_part,bench_quarter_start_ns,11660.7
-ctr_part,cell_area_um2,3467.08
+ctr_part,cell_area_um2,3466.09
 ctr_part,core_area_um2,26422
 ctr_part,die_area_um2,27148.9
 ctr_part,excepted_endpoints,0
 ctr_part,exceptions,4
-ctr_part,hold_slack_ns,0.010531
+ctr_part,hold_slack_ns,0.010679
 ctr_part,period_ns,1.0667
-ctr_part,power_mw,33.6418
-ctr_part,setup_slack_ns,0.089842
+ctr_part,power_mw,33.6375
+ctr_part,setup_slack_ns,0.090218
 ctr_part,synth_cells,20865
 ctr_part,timed_endpoints,17268
-ctr_part,wire_length_um,250041
+ctr_part,wire_length_um,249930
 ctr_top,bench_cycles_per_candidate,5.362
 ctr_top,bench_idle_end_ns,13604.8
 ctr_top,bench_idle_start_ns,11605.2
@@ -25,16 +25,16 @@ ctr_top,bench_power_end_ns,13947.3
 ctr_top,bench_power_start_ns,11947.7
 ctr_top,bench_quarter_end_ns,13660.3
 ctr_top,bench_quarter_start_ns,11660.7
-ctr_top,cell_area_um2,7110.32
+ctr_top,cell_area_um2,7126.92
 ctr_top,core_area_um2,55474.7
 ctr_top,die_area_um2,168938
 ctr_top,excepted_endpoints,184
 ctr_top,exceptions,12
-ctr_top,hold_slack_ns,0.012553
+ctr_top,hold_slack_ns,0.012293
 ctr_top,max_delays_ns,3.0667
 ctr_top,period_ns,1.0667
-ctr_top,power_mw,159.197
-ctr_top,setup_slack_ns,0.104642
+ctr_top,power_mw,159.095
+ctr_top,setup_slack_ns,0.114839
 ctr_top,synth_cells,29299
 ctr_top,timed_endpoints,39088
-ctr_top,wire_length_um,788966
+ctr_top,wire_length_um,788093

@@ -394,7 +394,7 @@ proc scan_restitch {chains max_length edge report} {
 # chain's port buffer.
 proc relink_chain {chain path} {
   set block [ord::get_db_block]
-  set source [port_net "scan_in\[$chain\]"]
+  set source [port_buffered_net "scan_in\[$chain\]"]
   foreach flop $path {
     set term [$flop findITerm SI]
     set old [$term getNet]
@@ -430,6 +430,20 @@ proc relink_chain {chain path} {
   lassign [[lindex $path end] getLocation] x y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+}
+
+# The net behind an input port's own buffer, where placement gave it one, so
+# that a chain stitched again keeps the port buffer.
+proc port_buffered_net {name} {
+  set net [port_net $name]
+  set loads [lmap term [$net getITerms] {expr {[$term isInputSignal] ? $term : [continue]}}]
+  if {[llength $loads] == 1} {
+    set inst [[lindex $loads 0] getInst]
+    if {[string match BUF* [[$inst getMaster] getName]] && [regexp {^input\d+$} [$inst getName]]} {
+      return [[$inst findITerm Y] getNet]
+    }
+  }
+  return $net
 }
 
 # Buffers that placement put on the old scan nets, and the flops' own scan
