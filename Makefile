@@ -189,11 +189,19 @@ flat-timing:
 
 # PLACED SIZE
 # Cells of each level by kind, and of the whole block with four partitions.
-.PHONY: cell-counts
+.PHONY: cell-counts buffer-classes
 cell-counts:
 	@mkdir -p $(BUILD)
 	python3 scripts/cell_counts.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def > $(BUILD)/cell_counts.txt
 	@cat $(BUILD)/cell_counts.txt
+
+# Hold, repair and clock delay buffers of the final layouts by the path each
+# one serves.
+buffer-classes:
+	@mkdir -p $(BUILD)
+	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/buffer_classes.py $(PART_DIR)/final.def $(TOP_DIR)/final.def \
+	  > $(BUILD)/buffer_classes.txt
+	@sed -n '/^whole block.*hold and repair/,/^  cell counts/p' $(BUILD)/buffer_classes.txt
 
 # HAND-OFF
 include scripts/handoff.mk
