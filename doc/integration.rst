@@ -128,7 +128,7 @@ mean clock arrival. The integration constraints add that arrival to the
 budget instead: the mean late arrival at the block's registers to every
 ``-max`` delay and the mean early arrival to every ``-min`` delay, memories
 and partitions left out. Every corner therefore has its own constraints, and
-a file of another corner moves every budget by up to 176 ps.
+a file of another corner moves every budget by up to 196 ps.
 
 .. list-table:: Mean clock arrival at the registers, early and late (``make views-top``)
    :header-rows: 1
@@ -139,20 +139,20 @@ a file of another corner moves every budget by up to 176 ps.
      - ``rst_n`` bound
      - ``trst_n`` bound
    * - SS
-     - 385.6 ps, 449.3 ps
-     - 52.3 ps, 61.1 ps
-     - 699.2 ps
-     - 1975.7 ps
+     - 413.9 ps, 482.8 ps
+     - 54.6 ps, 63.7 ps
+     - 671.1 ps
+     - 1972.7 ps
    * - TT
-     - 290.7 ps, 336.9 ps
-     - 39.9 ps, 46.4 ps
-     - 791.6 ps
-     - 1988.3 ps
+     - 308.3 ps, 357.9 ps
+     - 41.9 ps, 48.6 ps
+     - 771.5 ps
+     - 1985.4 ps
    * - FF
-     - 236.8 ps, 273.2 ps
-     - 32.8 ps, 37.9 ps
-     - 845.9 ps
-     - 1995.6 ps
+     - 247.8 ps, 286.6 ps
+     - 34.6 ps, 40.0 ps
+     - 830.5 ps
+     - 1992.7 ps
 
 Two points need care:
 
@@ -180,11 +180,11 @@ constraints, and compares the worst setup and hold slack through every port.
 They must agree within 10 ps. The tolerance covers three differences that a
 view can't avoid: table interpolation (outputs within 1.4 ps, since the 5 fF
 load falls between the first two points of the load tables), the two timers
-(the layout tool writes the view and OpenSTA times the netlist, up to 6.6 ps
-on ``tdi`` and 2.1 ps on ``m_axis_tready`` through complex gates), and the
-partitions' views inside the top's view, which reach the 64 partition scan
-chains (up to 8 ps). On the release layout every one of the 579 timed ports
-is within 7.9 ps in all six views (``build/views_check/check.txt``), and no
+(the layout tool writes the view and OpenSTA times the netlist, most on the
+TAP's inputs, which no partition view touches: 9.3 ps on ``tms`` setup at
+SS), and the partitions' views inside the top's view, which reach the 64
+partition scan chains. On the release layout every one of the 579 timed ports
+is within 9.3 ps in all six views (``build/views_check/check.txt``), and no
 port is outside the tolerance.
 
 ``make views-pessimism`` measures on the netlist what the views and their
@@ -193,7 +193,12 @@ is lost on a port path: the only objects inside the block that the sign-off
 constraints name are the linear memories, whose derate the view holds, and
 the reference register, which the mean arrival replaces. What changes a
 port's slack is the driving cell that the integration constraints leave out
-on purpose.
+on purpose, and the reference register. The sign-off command picks the
+register nearest the mean arrival at every corner at once. The delay cells
+ahead of the clock gates scale differently from buffers between SS and FF, so
+no register lies near the mean at both corners, and the one picked is 14.1 ps
+after the mean at SS. The integration constraints count from the mean
+itself, as the port budgets are defined.
 
 .. list-table:: Sign-off slack less integration slack on the netlist, functional mode (``make views-pessimism``)
    :header-rows: 1
@@ -204,12 +209,12 @@ on purpose.
      - FF setup, hold
    * - ``BUFx4_ASAP7_75t_R`` driving every input
      - every input
-     - -73.0 to -10.9 ps, +0.9 to +47.7 ps
-     - -24.8 to -4.5 ps, +1.6 to +19.9 ps
+     - -61.6 to -9.0 ps, +0.6 to +40.4 ps
+     - -20.4 to -3.7 ps, +0.6 to +15.9 ps
    * - reference register, as the mean arrival
      - every budgeted port
-     - within 1.3 ps, 0.1 ps
-     - within 0.9 ps, 0.7 ps
+     - within 14.1 ps, 11.0 ps
+     - within 3.3 ps, 2.8 ps
    * - ``rst_n`` and ``trst_n`` bounds without latency
      - ``rst_n``, ``trst_n``
      - 0.0 ps
@@ -228,9 +233,9 @@ than sign-off by that much, which the chip's own driver makes up. The
 driving cell costs the long ingress nets most. In shift mode the driving
 cell weighs the same, but the reference register that the sign-off
 command's arrival procedure picks in OpenSTA is one of the 30 that it still
-clocks with ``test_mode`` held,
-so the reference row grows to 9.6 ps setup and 17.6 ps hold at SS and 13.4
-ps and 15.7 ps at FF. That says nothing about the views.
+clocks with ``test_mode`` held, so the reference row becomes 2.9 ps setup
+and 13.0 ps hold at SS and 18.9 ps and 21.5 ps at FF. That says nothing
+about the views.
 
 Clocks and resets
 -----------------
@@ -238,11 +243,17 @@ Clocks and resets
 - ``clk`` carries ``core_clk`` (1066.7 ps) in functional mode and
   ``scan_clk`` (8 ns) in shift mode. The root clock gate sits at the die
   centre, and the insertion delay, as the mean arrival at the block's
-  registers, is 417.5 ps at SS, 313.8 ps at TT and 255.0 ps at FF (view
-  stage logs). Global skew over both levels is 77.3 ps at SS and 48.8 ps at
+  registers, is 448.3 ps at SS, 333.1 ps at TT and 267.2 ps at FF (view
+  stage logs). Global skew over both levels is 41.1 ps at SS and 39.2 ps at
   FF (``make flat-timing``), against a limit of 100 ps.
+- Each of the 40 memories is clocked through a clock gate of its own,
+  enabled only in the cycles in which the memory is read or written (lookup,
+  configuration and memory test). The gate is part of the clock tree: it
+  hangs on the register tree, and a buffer beside the memory's clock pin
+  drives the pin, so each memory's clock lands within 20 ps of the mean
+  arrival of the registers that it exchanges data with.
 - ``tck`` (at most 125 MHz) is asynchronous to ``clk``, with an insertion
-  delay of 56.7 ps at SS.
+  delay of 59.1 ps at SS.
 - ``rst_n`` and ``trst_n`` may change at any time. Each is synchronized
   inside, and each reaches its synchronizer within the bound in the table
   above.
@@ -274,7 +285,10 @@ Test
   then 16 for each partition. Every chain holds 221 to 223 flops, and every
   stage inverts (``make scan-shift`` shifts a pattern through each).
 - Shift mode holds ``scan_en`` and ``test_mode`` at 1. ``test_mode`` also
-  opens every clock gate.
+  opens every register clock gate. The memories' own clock gates have their
+  test enable tied low and follow the memories' access enables in every
+  mode, so a memory is clocked in shift and capture only where the scan flops
+  happen to enable it.
 - The TAP follows IEEE 1149.1, with ``IDCODE`` 0x0C7A0001. ``MBIST_CTRL``
   starts a March C- run on all 40 memories at once, on ``clk`` in functional
   mode, and ``MBIST_STATUS`` gives ``done``, ``aborted`` and a fail bit for
@@ -292,15 +306,17 @@ of both levels. Current is taken at 1.25 times full load and the TT supply,
 shared evenly over the bumps of each rail. The drop is the sign-off
 command's static analysis of each level, which holds 1.9% for the top and
 0.5% for each partition, 2.4% at full load, which is the 3% budget at 1.25
-times full load. The top's sign-off run takes 240.4 mW for the whole block
-(its figure ``power_mw``), more than 1.25 times full load (229.7 mW), so the
-drop figures below hold at the budget's load.
+times full load. The top's sign-off run takes less power for the whole block
+(its figure ``power_mw``) than 1.25 times full load, so the table scales both
+levels' sign-off drops by the ratio of the two, since static drop is linear
+in current.
 
 .. include:: power_figures.rst
 
 The memories have typical views only, so their power and leakage are
-estimates, and their Liberty counts power per clock edge, so they draw the
-same at quarter load as at full load. Cell leakage at SS and FF is taken
+estimates. Their Liberty counts power per clock edge, read or not, so each
+memory has a clock gate of its own and is clocked only in a cycle with an
+access, and memory power follows the load. Cell leakage at SS and FF is taken
 without parasitics, at the full-load activity.
 
 Checking the set

@@ -42,3 +42,10 @@ eco-3,ctr_top,eco,40.0,0,15.0,0,0,168940,9dbce86
 signoff-4,ctr_top,sign-off,52.8,0,14.0,0,0,168940,9dbce86
 release-1,ctr_part,sign-off,67.4,0,6.2,0,0,27149,de79a15
 release-1,ctr_top,sign-off,52.8,0,14.0,0,0,168940,de79a15
+eco-5,ctr_top,eco,126.5,0,12.1,0,0,168940,before 9057a6a
+eco-6,ctr_top,eco,34.2,0,10.9,0,0,168940,before 9057a6a
+eco-7,ctr_top,eco,107.1,0,12.7,0,0,168940,9057a6a
+eco-8,ctr_part,eco,85.4,0,11.1,0,0,27149,7702ecd
+eco-8,ctr_top,eco,103.9,0,13.3,0,0,168940,7702ecd
+signoff-6,ctr_part,sign-off,90.2,0,10.7,0,0,27149,7702ecd
+signoff-6,ctr_top,sign-off,114.8,0,12.3,0,0,168940,7702ecd
