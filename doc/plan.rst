@@ -221,7 +221,10 @@ ordinary accesses, so each of its reads and writes gets its edge.
 The enable is the OR of three registered enables, so it settles early in the
 cycle. The gate's latch closes at the rising edge of its own clock pin, which
 layout hangs about one buffer level ahead of the registers' leaves, so at SS
-the enable has the period less that lead and a few gate delays.
+the enable has the period less that lead and a few gate delays. On the
+release 1.1 layouts the worst of the 40 enables has 253.7 ps of setup slack
+at SS in functional mode, timed flat over both levels (``make
+flat-timing``).
 
 The gate is a node of the clock tree, not a cell on the macro pin. The gate
 cell may not be resized, and on the 25 fF macro pin alone it would give about

@@ -79,11 +79,31 @@ foreach arrival $arrivals {
 }
 set skew [expr {$latest - $earliest}]
 
+# MEMORY CLOCK GATES
+# Each memory's gate closes its latch at its own clock pin, which hangs ahead
+# of the registers' leaves, so its enable's setup is given on its own. Every
+# one of the 40 must be timed.
+set gate_enables [get_pins -hierarchical *u_sram.u_clock_gate.u_icg/ENA]
+if {[llength $gate_enables] != 40} {
+  puts "FLAT FAIL expected 40 memory clock gate enables, found [llength $gate_enables]"
+  exit 1
+}
+set gate_setup inf
+foreach pin $gate_enables {
+  set slack [get_property $pin slack_max]
+  if {![string is double -strict $slack]} {
+    puts "FLAT FAIL memory clock gate enable [get_full_name $pin] is not timed"
+    exit 1
+  }
+  set gate_setup [expr {min($gate_setup, $slack)}]
+}
+
 # VERDICT
 set limit_skew 100.0
 set failed 0
 puts [format "FLAT %s %s setup_wns %.1f ps" $mode $corner $setup]
 puts [format "FLAT %s %s hold_wns %.1f ps" $mode $corner $hold]
+puts [format "FLAT %s %s memory_gate_enable_setup %.1f ps over %d gates" $mode $corner $gate_setup [llength $gate_enables]]
 if {$mode eq "func"} {
   puts [format "FLAT %s %s global_skew %.1f ps over %d clock pins (limit %.0f)" \
     $mode $corner $skew $pin_count $limit_skew]
