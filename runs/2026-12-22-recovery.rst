@@ -258,7 +258,7 @@ typical-only views.
      - 41.1 ps, 39.2 ps
    * - whole-block power of the top's sign-off run
      - 240.4 mW
-     - 159.2 mW
+     - 159.1 mW
 
 Memory idle power is their leakage, which the gates do not touch. The top's
 sign-off run now counts each memory's clock as its accesses, hence its lower

@@ -49,3 +49,5 @@ eco-8,ctr_part,eco,85.4,0,11.1,0,0,27149,7702ecd
 eco-8,ctr_top,eco,103.9,0,13.3,0,0,168940,7702ecd
 signoff-6,ctr_part,sign-off,90.2,0,10.7,0,0,27149,7702ecd
 signoff-6,ctr_top,sign-off,114.8,0,12.3,0,0,168940,7702ecd
+release-2,ctr_part,sign-off,90.2,0,10.7,0,0,27149,3f9a8d4
+release-2,ctr_top,sign-off,114.8,0,12.3,0,0,168940,3f9a8d4

@@ -43,6 +43,7 @@ integration passes its check. `signoff/pending` is empty.
 | memory clock edges in every testbench run, root gate while asleep | equal to accesses; no edge | equal; none | `clock-checks`, seen failing by `clock-checks-faults` |
 | macros enabled in idle cycles, banks enabled without a read | none | none | `targets` |
 | scan chains | at most 300 flops, within 10% | 103 chains of 221 to 223 | `scan-shift` |
+| memory gate enables, setup at SS, functional mode | not negative | +253.7 ps | `flat-timing`, at `96c9218` on the same layouts |
 | final partition, chains stitched again, against its RTL | equivalent | equivalent | `equiv-final-part` |
 | no control output unknown after reset | none | none, RTL and final netlists | `reset-xcheck`, `reset-xcheck-netlist` |
 | timing views against the netlists | within 10 ps | within 9.3 ps, 579 ports, 6 views | `timing-views-check` |
@@ -51,7 +52,10 @@ integration passes its check. `signoff/pending` is empty.
 Every figure comes from one `make signoff` in a fresh clone of the release
 commit `3f9a8d4`, with an empty home folder and an empty build folder,
 followed by `make handoff` and `make handoff-check`; the last column names its
-step. The steps, their times and verdicts are in runs/2026-12-22-release.rst.
+step. The steps, their times and verdicts are in runs/2026-12-22-release.rst,
+committed after the release commit with this paragraph. The commits after it
+add flat timing's report of the memory gates' enables and change documents
+and records only; CI (`.ci/run`) passed 9 of 9 on `96c9218`.
 The rate and latency rows come from the testbench on the RTL. The power
 figures rest on the memories' typical-only views, so they are estimates. The
 drop rows give each level's sign-off figure and the same scaled to 1.25 times
