@@ -101,9 +101,11 @@ sign-off figures equal those of the main work tree's runs at ``7702ecd``,
 recorded in runs/2026-12-22-recovery.rst. Its ``lock`` check was not
 applicable in the clone, which has no locked limits beside it; the runs in the
 main work tree passed it, the locked testbench included. The layouts repeated
-the main build exactly: the timing views, their constraints and the
-partition's abstract were byte-identical, and so were the power figures, the
-cell counts and the buffer classes.
+the main build: the final DEF files of both levels, the timing views, their
+constraints and the partition's abstract were byte-identical, and so were the
+power figures, the cell counts and the buffer classes. The GDS files have the
+same size and differ in bytes of their structures' time stamps (726 bytes in
+the partition's); they were not compared further.
 
 After the run, the clone was moved to ``96c9218``, which adds the memory
 clock gates' enables to flat timing and changes nothing else that the layouts
