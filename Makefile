@@ -5,8 +5,22 @@ BUILD := build
 
 all: synth
 
+# SPEED GRADES
+# GRADE picks the grade of the bench, flat timing and power targets. The
+# layouts are synthesized and closed at LAYOUT_GRADE and serve every grade.
+include designs/grades.mk
+GRADE ?= $(LAYOUT_GRADE)
+grade_suffix = $(if $(filter $(BASE_GRADE),$(1)),,_$(1))
+GRADE_SUFFIX := $(call grade_suffix,$(GRADE))
+LAYOUT_SUFFIX := $(call grade_suffix,$(LAYOUT_GRADE))
+PERIOD_NS := $(GRADE_PERIOD_NS_$(GRADE))
+ifeq ($(PERIOD_NS),)
+$(error GRADE $(GRADE) has no period in designs/grades.mk)
+endif
+
 include tools/tools.mk
 -include tb/bench.mk
+BENCH_PERIOD := $(PERIOD_NS)
 -include flow/flow.mk
 include scripts/targets.mk
 include scripts/clock_checks.mk
@@ -16,8 +30,20 @@ PKG := rtl/ctr_pkg.sv
 PART_RTL := $(PKG) rtl/ctr_clock_gate.sv rtl/ctr_sram.sv rtl/ctr_mbist.sv $(sort $(wildcard rtl/ctr_part*.sv))
 TOP_RTL := $(PKG) $(sort $(filter-out $(PKG),$(wildcard rtl/*.sv)))
 
-PART_SDC := constraints/ctr_part_func.sdc constraints/ctr_part_shift.sdc constraints/ctr_part.sdc
-TOP_SDC := constraints/ctr_top_func.sdc constraints/ctr_top_shift.sdc constraints/ctr_top.sdc
+PART_SDC := $(wildcard constraints/ctr_part*_func.sdc constraints/ctr_part*_shift.sdc) constraints/ctr_part.sdc
+TOP_SDC := $(wildcard constraints/ctr_top*_func.sdc constraints/ctr_top*_shift.sdc) constraints/ctr_top.sdc
+PART_SYNTH_SDC := constraints/ctr_part$(LAYOUT_SUFFIX)_func.sdc
+TOP_SYNTH_SDC := constraints/ctr_top$(LAYOUT_SUFFIX)_func.sdc
+
+# GENERATED GRADE FILES
+# Each grade's design descriptions and mode constraints are written by
+# scripts/grades.py and committed; grades-check fails when one is stale.
+.PHONY: grades grades-check
+grades:
+	python3 scripts/grades.py
+
+grades-check:
+	python3 scripts/grades.py --check
 
 # CONTENT STAMPS
 # $(call stamp,file,words,files) writes a hash of the words and of the files'
@@ -40,16 +66,16 @@ synth-part: $(SYNTH_PART)/ctr_part.v
 synth-top: $(SYNTH_TOP)/ctr_top.v
 
 $(SYNTH_PART)/inputs.sha256: FORCE
-	$(call stamp,$@,$(SYNTH_VERSION) $(SYNTH_THREADS) $(LIB_DIR) $(PART_RTL),$(PART_RTL) $(PART_SDC) $(SYNTH_FILES))
+	$(call stamp,$@,$(SYNTH_VERSION) $(SYNTH_THREADS) $(LIB_DIR) $(PART_SYNTH_SDC) $(PART_RTL),$(PART_RTL) $(PART_SDC) $(SYNTH_FILES))
 
 $(SYNTH_PART)/ctr_part.v: $(SYNTH_PART)/inputs.sha256
-	$(call synthesize,ctr_part,$(SYNTH_PART),$(PART_RTL))
+	$(call synthesize,ctr_part,$(SYNTH_PART),$(PART_RTL),$(PART_SYNTH_SDC))
 
 $(SYNTH_TOP)/inputs.sha256: FORCE
-	$(call stamp,$@,$(SYNTH_VERSION) $(SYNTH_THREADS) $(LIB_DIR) $(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES))
+	$(call stamp,$@,$(SYNTH_VERSION) $(SYNTH_THREADS) $(LIB_DIR) $(TOP_SYNTH_SDC) $(TOP_RTL),$(TOP_RTL) $(TOP_SDC) $(SYNTH_FILES))
 
 $(SYNTH_TOP)/ctr_top.v: $(SYNTH_TOP)/inputs.sha256
-	$(call synthesize,ctr_top,$(SYNTH_TOP),$(TOP_RTL))
+	$(call synthesize,ctr_top,$(SYNTH_TOP),$(TOP_RTL),$(TOP_SYNTH_SDC))
 
 # EQUIVALENCE
 EQUIV_PART := $(BUILD)/ctr_part/equiv/synth

@@ -1,3 +1,24 @@
+# CORE CLOCK
+# The grade's mode file sets core_period and mode. Shift mode runs the core's
+# clock port at the scan clock's period.
+if {$mode eq "func"} {
+  set clock core_clk
+  set period $core_period
+} else {
+  set clock scan_clk
+  set period 8000
+}
+create_clock -name $clock -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks $clock]
+set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# MODE
+# Functional mode keeps scan shift off and the clock gates' test pins low.
+# Shift mode selects the scan path of every flop and holds the clock gates open.
+set test_value [expr {$mode eq "shift"}]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
+
 # DERATES
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

@@ -1,3 +1,24 @@
+# CORE CLOCK
+# The grade's mode file sets core_period and mode. Shift mode runs the core's
+# clock port at the scan clock's period.
+if {$mode eq "func"} {
+  set clock core_clk
+  set period $core_period
+} else {
+  set clock scan_clk
+  set period 8000
+}
+create_clock -name $clock -period $period [get_ports clk]
+set_clock_uncertainty -setup 28 [get_clocks $clock]
+set_clock_uncertainty -hold 8 [get_clocks $clock]
+
+# MODE
+# Functional mode keeps scan shift off and the clock gates' test pins low.
+# Shift mode selects the scan path of every flop and holds the clock gates open.
+set test_value [expr {$mode eq "shift"}]
+set_case_analysis $test_value [get_ports scan_en]
+set_case_analysis $test_value [get_ports test_mode]
+
 # TEST CLOCK
 set tck_period 8000
 create_clock -name tck -period $tck_period [get_ports tck]
@@ -55,7 +76,7 @@ set_output_delay {*}$core -min 0 [get_ports scan_out*]
 # The core reset only reaches the reset synchronizer on the free-running clock,
 # so it is bounded to one core period instead of being timed against a clock.
 # A zero input delay gives the bound a start point.
-set bound 1066.7
+set bound $core_period
 set_input_delay -clock $clock 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency $bound -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -1,4 +1,5 @@
 {
+  "generated": "by scripts/grades.py from designs/grades.mk and designs/templates/ctr_part.json, grade 7500",
   "top": "ctr_part",
   "files": [
     "rtl/ctr_pkg.sv",

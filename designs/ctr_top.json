@@ -1,4 +1,5 @@
 {
+  "generated": "by scripts/grades.py from designs/grades.mk and designs/templates/ctr_top.json, grade 7500",
   "top": "ctr_top",
   "files": [
     "rtl/ctr_pkg.sv",

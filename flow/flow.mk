@@ -15,8 +15,8 @@ PART_DIR := $(BUILD)/ctr_part
 TOP_DIR := $(BUILD)/ctr_top
 PART_NETLIST := $(PART_DIR)/synth/ctr_part.v
 TOP_NETLIST := $(TOP_DIR)/synth/ctr_top.v
-PART_FLOW_SDC := constraints/ctr_part_func.sdc
-TOP_FLOW_SDC := constraints/ctr_top_func.sdc
+PART_FLOW_SDC := constraints/ctr_part$(LAYOUT_SUFFIX)_func.sdc
+TOP_FLOW_SDC := constraints/ctr_top$(LAYOUT_SUFFIX)_func.sdc
 PART_ENV := $(LAYOUT_ENV) NETLIST=$(PART_NETLIST) SDC=$(PART_FLOW_SDC)
 TOP_ENV := $(LAYOUT_ENV) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC)
 

@@ -4,7 +4,7 @@ TARGET_STAGE ?= synth
 TARGET_DIR := $(BUILD)/targets/$(TARGET_STAGE)
 TARGET_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TARGET_THREADS := 3
-TARGET_PERIOD := 1.0667
+TARGET_PERIOD := $(PERIOD_NS)
 TARGET_RUNS := workload quarter idle
 
 # Extracted parasitics of the top's own nets and of the partition, which is
