@@ -1,5 +1,5 @@
-lassign $argv top out threads
-set sources [lrange $argv 3 end]
+lassign $argv top out threads sdc
+set sources [lrange $argv 4 end]
 
 # LIBRARIES
 set lib_dir $env(FLOW_HOME)/platforms/asap7/lib/NLDM
@@ -38,7 +38,7 @@ set_clock_gating -cells ICGx2_ASAP7_75t_L
 set_layout_estimate -figures {derate 0.05}
 
 # CONSTRAINTS
-read_sdc -read_dir /opt/signoff constraints/${top}_func.sdc
+read_sdc -read_dir /opt/signoff $sdc
 
 # SYNTHESIS
 synthesize -stages $out/stages

@@ -4,10 +4,10 @@ SYNTH_VERSION := $(shell gatesyn --version 2>/dev/null)
 SYNTH_FILES := tools/synth.tcl tools/tools.mk
 LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 
-# $(call synthesize,top,folder,sources)
+# $(call synthesize,top,folder,sources,constraints)
 define synthesize
 rm -rf $(2)/stages $(2)/$(1).v
-gatesyn tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(3) > $(2)/synth.log 2>&1 \
+gatesyn tools/synth.tcl $(1) $(2) $(SYNTH_THREADS) $(4) $(3) > $(2)/synth.log 2>&1 \
   || { tail -20 $(2)/synth.log; exit 1; }
 grep -hE "\[(FLOW-040|FLOW-042|PROOF-001)\]" $(2)/synth.log
 cat $(2)/counts.txt
