@@ -34,8 +34,10 @@ set_keep_registers
 set_clock_gating -cells ICGx2_ASAP7_75t_L
 
 # Paths between registers are built 5% longer than the constraints' derate
-# gives, to leave room for what placement and the clock tree lose.
-set_layout_estimate -figures {derate 0.05}
+# gives, and for 90% of the period, to leave room for what placement and the
+# clock tree lose. At the full period the sums of eight squares came out as
+# ripple-carry chains.
+set_layout_estimate -figures {derate 0.05 aim 0.9}
 
 # CONSTRAINTS
 read_sdc -read_dir /opt/signoff $sdc
