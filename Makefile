@@ -196,15 +196,19 @@ scan-shift-top: scan-shift-part
 # Both levels' final netlists and parasitics from their sign-off runs, each
 # partition copy with its own parasitics, in both modes at the slow and fast
 # corners. The four runs go side by side.
-FLAT_DIR := $(BUILD)/flat
-PART_SIGNOFF ?= $(BUILD)/signoff/ctr_part
-TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top
+# Registers on port paths are held to 5% of the faster grade's period from
+# their level's mean arrival at both grades.
+FLAT_DIR := $(BUILD)/flat/grade_$(GRADE)
+FLAT_PART_SIGNOFF ?= $(BUILD)/signoff/ctr_part$(GRADE_SUFFIX)
+FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top$(GRADE_SUFFIX)
+PORT_REGISTER_LIMIT_PS := $(shell echo '$(GRADE_PERIOD_NS_$(LAYOUT_GRADE))' | awk '{printf "%g", 50 * $$1}')
 
 .PHONY: flat-timing
 flat-timing:
 	@mkdir -p $(FLAT_DIR)
 	@for run in func-SS func-FF shift-SS shift-FF; do \
-	  MODE=$${run%-*} CORNER=$${run#*-} PART_SIGNOFF=$(PART_SIGNOFF) TOP_SIGNOFF=$(TOP_SIGNOFF) \
+	  MODE=$${run%-*} CORNER=$${run#*-} PART_SIGNOFF=$(FLAT_PART_SIGNOFF) TOP_SIGNOFF=$(FLAT_TOP_SIGNOFF) \
+	    SDC=constraints/ctr_top$(GRADE_SUFFIX)_$${run%-*}.sdc PORT_REGISTER_LIMIT_PS=$(PORT_REGISTER_LIMIT_PS) \
 	    PLATFORM_DIR=$(PLATFORM_DIR) sta -no_init -exit -threads 2 scripts/flat_timing.tcl \
 	    > $(FLAT_DIR)/$$run.log 2>&1 & \
 	done; wait

@@ -18,7 +18,7 @@ TOP_NETLIST := $(TOP_DIR)/synth/ctr_top.v
 PART_FLOW_SDC := constraints/ctr_part$(LAYOUT_SUFFIX)_func.sdc
 TOP_FLOW_SDC := constraints/ctr_top$(LAYOUT_SUFFIX)_func.sdc
 PART_ENV := $(LAYOUT_ENV) NETLIST=$(PART_NETLIST) SDC=$(PART_FLOW_SDC)
-TOP_ENV := $(LAYOUT_ENV) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC)
+TOP_ENV := $(LAYOUT_ENV) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) ROUTER_SETTINGS=$(PNR_TOP_SETTINGS)
 
 .PHONY: place place-part place-top floorplan-part floorplan-top abstract-part \
         ci-place check-floorplan check-floorplan-part check-floorplan-top pictures
@@ -66,7 +66,7 @@ TOP_FLOW_LIB := flow/ctr_top/setup.tcl flow/ctr_top/partition.tcl flow/ctr_top/s
 TOP_PART_VIEWS = $(wildcard $(PART_DIR)/views/ctr_part.lef $(PART_DIR)/views/ctr_part_*.lib)
 
 $(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(PART_DIR)/abstract/ctr_part.lib FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(FLOW_THREADS) $(PLATFORM_DIR) $(TOP_FLOW_SDC),$(TOP_NETLIST) $(TOP_SDC) $(PART_DIR)/abstract/ctr_part.lef $(PART_DIR)/abstract/ctr_part.lib $(TOP_PART_VIEWS) $(FLOW_LIB) $(TOP_FLOW_LIB) flow/ctr_top/floorplan.tcl)
+	$(call stamp,$@,$(PNR_VERSION) $(FLOW_THREADS) $(PLATFORM_DIR) $(TOP_FLOW_SDC),$(TOP_NETLIST) $(TOP_SDC) $(PART_DIR)/abstract/ctr_part.lef $(PART_DIR)/abstract/ctr_part.lib $(TOP_PART_VIEWS) $(FLOW_LIB) $(TOP_FLOW_LIB) $(PNR_TOP_SETTINGS) flow/ctr_top/floorplan.tcl)
 
 $(TOP_DIR)/scan_swap.odb: $(TOP_DIR)/floorplan.sha256
 	$(call layout,flow/ctr_top/floorplan.tcl,$(TOP_ENV),$(TOP_DIR)/floorplan.log)
@@ -260,9 +260,13 @@ $(TOP_GDS): $(TOP_DIR)/gds.sha256 $(TOP_DIR)/eco.done
 TOP_VIEWS := $(TOP_DIR)/views
 TOP_MODES := func shift
 TOP_CORNERS := ss tt ff
-TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top
-TOP_TIMING_VIEWS := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(TOP_VIEWS)/ctr_top_$(mode)_$(corner).lib))
-TOP_INTEGRATION_SDC := $(TOP_TIMING_VIEWS:.lib=.sdc)
+TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top$(LAYOUT_SUFFIX)
+TOP_VIEW_STEMS := $(foreach mode,$(TOP_MODES),$(foreach corner,$(TOP_CORNERS),$(mode)_$(corner)))
+TOP_TIMING_VIEWS := $(foreach stem,$(TOP_VIEW_STEMS),$(TOP_VIEWS)/ctr_top_$(stem).lib)
+# The timing views serve every grade; the constraints that go with them are
+# written for each grade, named as its sign-off configurations are.
+top_integration_sdc = $(foreach stem,$(TOP_VIEW_STEMS),$(TOP_VIEWS)/ctr_top$(call grade_suffix,$(1))_$(stem).sdc)
+TOP_INTEGRATION_SDC := $(foreach grade,$(GRADES),$(call top_integration_sdc,$(grade)))
 
 .PHONY: views-top integration-sdc-top
 views-top: $(TOP_TIMING_VIEWS) $(TOP_INTEGRATION_SDC) $(TOP_VIEWS)/ctr_top.lef
@@ -286,11 +290,23 @@ view_mode = $(word 1,$(subst _, ,$(1)))
 view_corner = $(word 2,$(subst _, ,$(1)))
 view_spef = $(TOP_SIGNOFF)/parasitics/$(subst ss,SS,$(subst tt,TT,$(subst ff,FF,$(call view_corner,$(1))))).spef
 
-$(TOP_VIEWS)/ctr_top_%.lib $(TOP_VIEWS)/ctr_top_%.sdc: $(TOP_DIR)/timing_views.sha256 $(TOP_DIR)/eco.done
-	@test -f $(call view_spef,$*) || { echo "$(call view_spef,$*) is missing: the views need the top's sign-off run"; exit 1; }
-	$(call layout,flow/ctr_top/views.tcl,$(TOP_ENV) SDC=constraints/ctr_top_$(call view_mode,$*).sdc \
-	  VIEW_MODE=$(call view_mode,$*) VIEW_CORNER=$(VIEW_CORNER_$(call view_corner,$*)) VIEW_SPEF=$(call view_spef,$*),$(TOP_DIR)/views_$*.log)
-	grep -h "^insertion delay\|^integration constraints" $(TOP_DIR)/views_$*.log
+# $(call top_view,stem,grade,write the timing view: 1 or 0)
+define top_view
+@test -f $(call view_spef,$(1)) || { echo "$(call view_spef,$(1)) is missing: the views need the top's sign-off run"; exit 1; }
+$(call layout,flow/ctr_top/views.tcl,$(TOP_ENV) SDC=constraints/ctr_top$(call grade_suffix,$(2))_$(call view_mode,$(1)).sdc \
+  VIEW_MODE=$(call view_mode,$(1)) VIEW_CORNER=$(VIEW_CORNER_$(call view_corner,$(1))) VIEW_SPEF=$(call view_spef,$(1)) \
+  VIEW_SDC_NAME=ctr_top$(call grade_suffix,$(2))_$(1) VIEW_WRITE_LIB=$(3),$(TOP_DIR)/views_$(2)_$(1).log)
+grep -h "^insertion delay\|^integration constraints" $(TOP_DIR)/views_$(2)_$(1).log
+endef
+
+# The layout grade's session writes the timing view and its constraints, the
+# other grades' sessions their constraints alone.
+$(foreach stem,$(TOP_VIEW_STEMS),$(eval \
+$(TOP_VIEWS)/ctr_top_$(stem).lib $(TOP_VIEWS)/ctr_top$(LAYOUT_SUFFIX)_$(stem).sdc &: $(TOP_DIR)/timing_views.sha256 $(TOP_DIR)/eco.done ; \
+	$$(call top_view,$(stem),$(LAYOUT_GRADE),1)))
+$(foreach grade,$(filter-out $(LAYOUT_GRADE),$(GRADES)),$(foreach stem,$(TOP_VIEW_STEMS),$(eval \
+$(TOP_VIEWS)/ctr_top$(call grade_suffix,$(grade))_$(stem).sdc: $(TOP_DIR)/timing_views.sha256 $(TOP_DIR)/eco.done ; \
+	$$(call top_view,$(stem),$(grade),0))))
 
 $(TOP_VIEWS)/ctr_top.lef: $(TOP_DIR)/views.sha256 $(TOP_DIR)/eco.done
 	$(call layout,flow/ctr_top/abstract_view.tcl,$(TOP_ENV),$(TOP_DIR)/abstract_view.log)

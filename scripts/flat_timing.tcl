@@ -4,6 +4,8 @@
 
 set corner $::env(CORNER)                      ;# SS or FF
 set mode $::env(MODE)                          ;# func or shift
+set sdc $::env(SDC)                            ;# the grade's constraints of the mode
+set port_limit $::env(PORT_REGISTER_LIMIT_PS)
 set part_dir $::env(PART_SIGNOFF)
 set top_dir $::env(TOP_SIGNOFF)
 set libs $::env(PLATFORM_DIR)/lib/NLDM
@@ -40,7 +42,7 @@ foreach partition $partitions {
 # timed with test_mode left free: both of its values are timed, a superset of
 # shift mode, while scan_en stays at 1 and selects every scan path.
 set ::clock_tree_built 1
-read_sdc constraints/ctr_top_$mode.sdc
+read_sdc $sdc
 if {$mode eq "shift"} {
   unset_case_analysis [get_ports test_mode]
 }
@@ -98,6 +100,170 @@ foreach pin $gate_enables {
   set gate_setup [expr {min($gate_setup, $slack)}]
 }
 
+# PORT REGISTERS
+# The registers on each level's port paths must sit within port_limit of
+# that level's mean arrival: the top's own registers on the stream ports, and
+# each partition copy's registers behind its pins. Macros are left out.
+proc register_clock_pin {pin} {
+  set cell [get_cells -of_objects $pin]
+  if {[get_property $cell is_macro]} {
+    return ""
+  }
+  foreach candidate [get_pins -of_objects $cell] {
+    if {[get_property $candidate is_register_clock]} {
+      return $candidate
+    }
+  }
+  return ""
+}
+
+proc port_registers {inputs outputs} {
+  set clock_pins {}
+  if {[llength $inputs]} {
+    foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+      set clock_pin [register_clock_pin $pin]
+      if {$clock_pin ne ""} {
+        dict set clock_pins [get_full_name $clock_pin] $clock_pin
+      }
+    }
+  }
+  if {[llength $outputs]} {
+    foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+      if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+        dict set clock_pins [get_full_name $pin] $pin
+      }
+    }
+  }
+  return [dict values $clock_pins]
+}
+
+proc mean_arrival {pins property} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin $property]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+# Leaf pins inside a partition copy on the net of one of its ports.
+proc inner_pins {partition port direction} {
+  set prefix "[get_full_name $partition]/"
+  set pins {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $prefix[get_name $port]]] {
+    if {[string first $prefix [get_full_name $pin]] == 0 && ![get_property $pin is_hierarchical]
+        && [get_property $pin direction] eq $direction} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+set level_registers {}
+set top_registers {}
+foreach pin [all_registers -clock $clock -clock_pins] {
+  if {![get_property [get_cells -of_objects $pin] is_macro] && ![string match u_part* [get_full_name $pin]]} {
+    lappend top_registers $pin
+  }
+}
+set top_inputs [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready}]
+set top_outputs [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast s_axis_tready}]
+lappend level_registers ctr_top $top_registers [port_registers $top_inputs $top_outputs]
+foreach partition $partitions {
+  set name [get_full_name $partition]
+  set registers {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro] && [string match $name/* [get_full_name $pin]]} {
+      lappend registers $pin
+    }
+  }
+  set inputs {}
+  set outputs {}
+  foreach port [get_pins -of_objects $partition] {
+    if {[regexp {^(clk|scan_en|test_mode|scan_in.*|scan_out.*)$} [get_name $port]]} {
+      continue
+    }
+    set direction [get_property $port direction]
+    if {$direction eq "input"} {
+      lappend inputs {*}[inner_pins $partition $port input]
+    } elseif {$direction eq "output"} {
+      lappend outputs {*}[inner_pins $partition $port output]
+    }
+  }
+  lappend level_registers $name $registers [port_registers $inputs $outputs]
+}
+
+# MEMORY CLOCK PINS
+# Each memory's clock pin must arrive within memory_limit of the mean arrival
+# of its partner registers, those that launch its inputs and capture its
+# outputs.
+set memory_limit 20.0
+set memory_failed 0
+set memory_worst 0.0
+set memory_worst_name ""
+set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
+if {[llength $memories] != 40} {
+  puts "FLAT FAIL expected 40 memories, found [llength $memories]"
+  exit 1
+}
+foreach memory $memories {
+  set clock_pin ""
+  set inputs {}
+  set outputs {}
+  foreach pin [get_pins -of_objects $memory] {
+    if {[get_property $pin is_register_clock] || [get_property $pin is_clock]} {
+      set clock_pin $pin
+    } elseif {[get_property $pin direction] eq "input"} {
+      lappend inputs $pin
+    } elseif {[get_property $pin direction] eq "output"} {
+      lappend outputs $pin
+    }
+  }
+  set partners [port_registers $outputs {}]
+  foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend partners $pin
+    }
+  }
+  set partners [lsort -unique $partners]
+  if {$clock_pin eq "" || [llength $partners] == 0} {
+    puts "FLAT FAIL memory [get_full_name $memory]: no clock pin or no partner registers"
+    exit 1
+  }
+  set offset [expr {abs([get_property $clock_pin $property] - [mean_arrival $partners $property])}]
+  if {$offset >= $memory_worst} {
+    set memory_worst $offset
+    set memory_worst_name [get_full_name $memory]
+  }
+}
+puts [format "FLAT %s %s memory_clock_pins %.1f ps from their partner registers' mean at worst, over %d memories (limit %.0f), %s" \
+  $mode $corner $memory_worst [llength $memories] $memory_limit $memory_worst_name]
+if {$mode eq "func" && $memory_worst > $memory_limit} {
+  set memory_failed 1
+}
+
+set port_failed 0
+foreach {level registers ports} $level_registers {
+  if {[llength $registers] == 0 || [llength $ports] == 0} {
+    puts "FLAT FAIL $level: [llength $registers] registers and [llength $ports] port registers found"
+    exit 1
+  }
+  set mean [mean_arrival $registers $property]
+  set worst 0.0
+  set worst_pin ""
+  foreach pin $ports {
+    set offset [expr {abs([get_property $pin $property] - $mean)}]
+    if {$offset >= $worst} {
+      set worst $offset
+      set worst_pin [get_full_name $pin]
+    }
+  }
+  puts [format "FLAT %s %s port_registers %s %.1f ps from the mean of %d registers, %d port registers (limit %.1f), worst %s" \
+    $mode $corner $level $worst [llength $registers] [llength $ports] $port_limit $worst_pin]
+  if {$mode eq "func" && $worst > $port_limit} {
+    set port_failed 1
+  }
+}
+
 # VERDICT
 set limit_skew 100.0
 set failed 0
@@ -115,6 +281,9 @@ if {$setup < 0 || $hold < 0} {
   set failed 1
 }
 if {$mode eq "func" && $skew > $limit_skew} {
+  set failed 1
+}
+if {$port_failed || $memory_failed} {
   set failed 1
 }
 puts [expr {$failed ? "FLAT FAIL" : "FLAT PASS"}]

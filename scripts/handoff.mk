@@ -7,7 +7,11 @@ HANDOFF_ABSTRACT ?= $(TOP_VIEWS)/ctr_top.lef
 HANDOFF_VIEWS ?= $(TOP_TIMING_VIEWS)
 HANDOFF_SDC ?= $(TOP_INTEGRATION_SDC)
 HANDOFF_BUMPS ?= $(TOP_DIR)/reports/bumps.txt
-HANDOFF_POWER ?= $(BUILD)/targets/final/power_figures.txt
+# Each grade's power figures, named in the set as its sign-off configurations
+# are (power_figures.txt, power_figures_8533.txt).
+HANDOFF_POWER ?= $(foreach grade,$(GRADES),$(BUILD)/targets/final/grade_$(grade)/power_figures.txt)
+HANDOFF_POWER_FILES := $(foreach grade,$(GRADES),power_figures$(call grade_suffix,$(grade)).txt)
+HANDOFF_SDC_PREFIXES := $(foreach grade,$(GRADES),ctr_top$(call grade_suffix,$(grade)))
 HANDOFF_CORNERS := SS TT FF
 
 HANDOFF_NETLISTS := $(TOP_SIGNOFF)/layout/final.v $(PART_SIGNOFF)/layout/final.v
@@ -27,7 +31,7 @@ HANDOFF_UNANNOTATED := 0.5
 HANDOFF_THREADS := 4
 PYTHON_EXE ?= python3
 HANDOFF_CHECK_ENV := PLATFORM_DIR=$(PLATFORM_DIR) PNR="$(PNR)" PYTHON_EXE=$(PYTHON_EXE) \
-  MODES="$(HANDOFF_MODES)" BUMP_PAD=$(HANDOFF_BUMP_PAD) UNANNOTATED_SHARE=$(HANDOFF_UNANNOTATED) \
+  MODES="$(HANDOFF_MODES)" SDC_PREFIXES="$(HANDOFF_SDC_PREFIXES)" POWER_FILES="$(HANDOFF_POWER_FILES)" BUMP_PAD=$(HANDOFF_BUMP_PAD) UNANNOTATED_SHARE=$(HANDOFF_UNANNOTATED) \
   THREADS=$(HANDOFF_THREADS)
 
 .PHONY: handoff handoff-check handoff-faults
@@ -58,8 +62,9 @@ handoff:
 	  cp $(PART_SIGNOFF)/parasitics/$$corner.spef $(HANDOFF_DIR).new/ctr_part_$$corner.spef || exit 1; \
 	done
 	cp $(HANDOFF_BUMPS) $(HANDOFF_DIR).new/bumps.txt
-	cp $(HANDOFF_POWER) $(HANDOFF_DIR).new/power_figures.txt
-	@expected=$$(( 12 + $(words $(HANDOFF_VIEWS) $(HANDOFF_SDC)) )); found=$$(ls $(HANDOFF_DIR).new | wc -l); \
+	$(foreach grade,$(GRADES),cp $(BUILD)/targets/final/grade_$(grade)/power_figures.txt \
+	  $(HANDOFF_DIR).new/power_figures$(call grade_suffix,$(grade)).txt && ) true
+	@expected=$$(( 11 + $(words $(HANDOFF_POWER) $(HANDOFF_VIEWS) $(HANDOFF_SDC)) )); found=$$(ls $(HANDOFF_DIR).new | wc -l); \
 	test $$found -eq $$expected || { echo "handoff: $$found files for $$expected inputs, two share a name"; exit 1; }
 	git rev-parse HEAD | sed 's/^/commit /' > $(HANDOFF_DIR).manifest
 	changed=$$(git status --porcelain | wc -l); \

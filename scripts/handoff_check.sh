@@ -1,7 +1,7 @@
 #!/bin/bash
 set -u
 scripts=$(cd "$(dirname "$0")" && pwd)
-for name in PLATFORM_DIR PNR PYTHON_EXE MODES BUMP_PAD UNANNOTATED_SHARE THREADS; do
+for name in PLATFORM_DIR PNR PYTHON_EXE MODES SDC_PREFIXES POWER_FILES BUMP_PAD UNANNOTATED_SHARE THREADS; do
   if [ -z "${!name+set}" ]; then
     echo "$0: $name is not set (make handoff-check sets it)"
     echo "HANDOFF-CHECK FAIL"
@@ -70,7 +70,7 @@ else
   verdict manifest FAIL "${problems[*]}"
 fi
 
-required="ctr_top.gds ctr_top.lef ctr_top.v ctr_part.v bumps.txt power_figures.txt"
+required="ctr_top.gds ctr_top.lef ctr_top.v ctr_part.v bumps.txt $POWER_FILES"
 for corner in SS TT FF; do
   required="$required ctr_top_$corner.spef ctr_part_$corner.spef"
 done
@@ -85,18 +85,22 @@ else
 fi
 
 # POWER FIGURES
-if [ ! -s "$set_dir/power_figures.txt" ]; then
-  verdict "power figures" FAIL "no power_figures.txt"
-elif bad=$(awk 'NF && !(NF == 3 && $2 ~ /^-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?$/) {print "line " NR ": " $0; exit}' \
-    "$set_dir/power_figures.txt") && [ -n "$bad" ]; then
-  verdict "power figures" FAIL "expected 'name value unit', $bad"
-else
-  verdict "power figures" PASS "$(awk 'NF' "$set_dir/power_figures.txt" | wc -l) figures"
-fi
+# One table for each speed grade.
+for power in $POWER_FILES; do
+  if [ ! -s "$set_dir/$power" ]; then
+    verdict "power figures" FAIL "no $power"
+  elif bad=$(awk 'NF && !(NF == 3 && $2 ~ /^-?[0-9]+(\.[0-9]+)?([eE][-+]?[0-9]+)?$/) {print "line " NR ": " $0; exit}' \
+      "$set_dir/$power") && [ -n "$bad" ]; then
+    verdict "power figures" FAIL "$power: expected 'name value unit', $bad"
+  else
+    verdict "power figures" PASS "$power, $(awk 'NF' "$set_dir/$power" | wc -l) figures"
+  fi
+done
 
 # TIMING VIEWS AND CONSTRAINTS
-# A view ctr_top_<mode>_<corner>.lib takes ctr_top_<mode>_<corner>.sdc, or
-# else ctr_top_<mode>.sdc. Every mode needs a view at every corner.
+# The views serve every speed grade. A view ctr_top_<mode>_<corner>.lib takes
+# each grade's <prefix>_<mode>_<corner>.sdc, or else <prefix>_<mode>.sdc, for
+# each prefix in SDC_PREFIXES. Every mode needs a view at every corner.
 sessions=()
 pairs=()
 problems=()
@@ -107,16 +111,19 @@ for view in $(cd "$set_dir" && ls *.lib 2>/dev/null); do
     ss|tt|ff) ;;
     *) problems+=("$view names no corner"); continue ;;
   esac
-  if [ -f "$set_dir/$stem.sdc" ]; then
-    sdc=$stem.sdc
-  elif [ -f "$set_dir/${stem%_*}.sdc" ]; then
-    sdc=${stem%_*}.sdc
-  else
-    problems+=("no constraints for $view")
-    continue
-  fi
-  sessions+=("$view $sdc ${corner^^}")
-  pairs+=("$view+$sdc")
+  for prefix in $SDC_PREFIXES; do
+    condition=${stem#ctr_top_}
+    if [ -f "$set_dir/${prefix}_$condition.sdc" ]; then
+      sdc=${prefix}_$condition.sdc
+    elif [ -f "$set_dir/${prefix}_${condition%_*}.sdc" ]; then
+      sdc=${prefix}_${condition%_*}.sdc
+    else
+      problems+=("no constraints of ${prefix} for $view")
+      continue
+    fi
+    sessions+=("$view $sdc ${corner^^}")
+    pairs+=("$view+$sdc")
+  done
 done
 for mode in $MODES; do
   for corner in ss tt ff; do
@@ -149,12 +156,12 @@ run layout 900 "$PYTHON_EXE" "$scripts/handoff_layout.py" --lef "$set_dir/ctr_to
   --technology "$PLATFORM_DIR/KLayout/asap7.lyt"
 for session in "${sessions[@]}"; do
   read -r view sdc corner <<< "$session"
-  run "view_${view%.lib}" 600 env VIEW="$set_dir/$view" SDC="$set_dir/$sdc" WRAPPER="$work/${view%.lib}_wrapper.v" \
+  run "view_${sdc%.sdc}" 600 env VIEW="$set_dir/$view" SDC="$set_dir/$sdc" WRAPPER="$work/${sdc%.sdc}_wrapper.v" \
     sta -no_init -exit -threads 1 "$scripts/handoff_view.tcl"
 done
 for session in "${sessions[@]}"; do
   read -r view sdc corner <<< "$session"
-  run "netlist_${view%.lib}" 2400 env HANDOFF_SET="$set_dir" CORNER="$corner" SDC="$set_dir/$sdc" \
+  run "netlist_${sdc%.sdc}" 2400 env HANDOFF_SET="$set_dir" CORNER="$corner" SDC="$set_dir/$sdc" \
     UNANNOTATED_SHARE="$UNANNOTATED_SHARE" PLATFORM_DIR="$PLATFORM_DIR" \
     sta -no_init -exit -threads 1 "$scripts/handoff_netlist.tcl"
 done
@@ -205,13 +212,13 @@ done
 
 for session in "${sessions[@]}"; do
   read -r view sdc corner <<< "$session"
-  stem=${view%.lib}
+  stem=${sdc%.sdc}
   clocks=$(sed -n 's/^HANDOFF clocks //p' "view_$stem.log" | tr ' ' ',')
-  judge "timing ${stem#ctr_top_}" "view_$stem" "view with $sdc, clocks ${clocks:-none}"
+  judge "timing ${stem#ctr_top_}" "view_$stem" "$view with $sdc, clocks ${clocks:-none}"
 done
 for session in "${sessions[@]}"; do
   read -r view sdc corner <<< "$session"
-  stem=${view%.lib}
+  stem=${sdc%.sdc}
   judge "netlists ${stem#ctr_top_}" "netlist_$stem" \
     "$corner with $sdc, $(sed -n 's/^HANDOFF parasitics //p' "netlist_$stem.log")"
 done

@@ -24,6 +24,7 @@ def main():
     parser.add_argument("--quarter-limit", type=float, default=40.0, help="percent of full load")
     parser.add_argument("--memory-quarter-limit", type=float, default=40.0,
                         help="memory power at quarter load, percent of memory power at full load")
+    parser.add_argument("--full-load-below", type=float, help="mW that full-load standard-cell power must stay below")
     parser.add_argument("--label", default="", help="netlist and parasitics, for the output")
     options = parser.parse_args()
 
@@ -33,6 +34,11 @@ def main():
     print(f"INFO standard-cell power at full load {full * 1e3:.4f} mW {options.label}".rstrip())
 
     status = 0
+    if options.full_load_below is not None:
+        verdict = "PASS" if full * 1e3 < options.full_load_below else "FAIL"
+        if verdict == "FAIL":
+            status = 1
+        print(f"{verdict} full-load standard-cell power {full * 1e3:.4f} mW, limit < {options.full_load_below:g} mW")
     for name, path, limit in (("idle", options.idle, options.idle_limit),
                               ("quarter-load", options.quarter, options.quarter_limit)):
         power = read_figures(path)["standard_cell_w"]

@@ -63,10 +63,13 @@ step partition-layout make gds-part views-part
 step top-layout make gds-top build/ctr_top/views/ctr_top.lef
 
 # SIGN-OFF
-# One whole run at a time: the partition first, since the top's levels check
-# reads its report. The checks that need only the final layouts, and the
-# gate-level runs of the power targets, go beside the partition's run.
-start signoff-part signoff run signoff/ctr_part.toml -j 7
+# One layout of each level serves both grades. Each level is signed off at
+# both grades side by side, the partition first, since the top's levels check
+# reads the partition's report of the same grade. The checks that need only
+# the final layouts, and the gate-level runs of the power targets, go beside
+# the partition's runs.
+start signoff-part-8533 signoff run signoff/ctr_part_8533.toml -j 4
+start signoff-part signoff run signoff/ctr_part.toml -j 4
 start reset-xcheck make xcheck
 start scan-shift make scan-shift SCAN_PART_DB=build/ctr_part/final.odb SCAN_TOP_DB=build/ctr_top/final.odb
 start floorplan-rules make check-floorplan
@@ -75,21 +78,34 @@ start cell-counts make cell-counts buffer-classes
 # proved equal to its RTL too.
 start equiv-final-part make equiv-placed PLACED_PART_DB=build/ctr_part/final.odb EQUIV_PLACED=build/ctr_part/equiv/final
 start clock-checks make clock-checks clock-checks-faults clock-mutants
-start target-activity make targets-gating targets-vt targets-macros targets-activity TARGET_STAGE=final
+# The two grades share the gate-level netlists and testbench build, so their
+# runs follow each other.
+start target-activity sh -c "make targets-gating targets-vt targets-macros targets-activity TARGET_STAGE=final GRADE=8533 \
+  && make targets-macros targets-activity TARGET_STAGE=final GRADE=7500"
 join_steps
 
-step signoff-top signoff run signoff/ctr_top.toml -j 8
+start signoff-top-8533 signoff run signoff/ctr_top_8533.toml -j 7
+start signoff-top signoff run signoff/ctr_top.toml -j 7
+join_steps
 
 # CHECKS ON THE SIGN-OFF EXTRACTION
 # The top's timing views are written on the sign-off extraction, so they
-# follow its run.
+# follow its run. The extraction is the same at both grades.
 step top-timing-views make views-top
 start timing-views-check make validate-views views-pessimism
 start reset-xcheck-netlist make xcheck-netlist \
-  XCHECK_TOP_NETLIST=build/signoff/ctr_top/layout/final.v \
-  XCHECK_PART_NETLIST=build/signoff/ctr_part/layout/final.v
-start flat-timing make flat-timing
-start targets make targets TARGET_STAGE=final \
+  XCHECK_TOP_NETLIST=build/signoff/ctr_top_8533/layout/final.v \
+  XCHECK_PART_NETLIST=build/signoff/ctr_part_8533/layout/final.v
+for grade in 8533 7500; do
+  start flat-timing-$grade make flat-timing GRADE=$grade
+done
+join_steps
+# Gating and threshold voltages are figures of the netlists alone, so they
+# are judged once.
+start targets-8533 make targets TARGET_STAGE=final GRADE=8533 \
+  TARGET_TOP_SPEF=build/signoff/ctr_top_8533/parasitics/TT.spef \
+  TARGET_PART_SPEF=build/signoff/ctr_part_8533/parasitics/TT.spef
+start targets-7500 make targets-macros targets-power targets-figures TARGET_STAGE=final GRADE=7500 \
   TARGET_TOP_SPEF=build/signoff/ctr_top/parasitics/TT.spef \
   TARGET_PART_SPEF=build/signoff/ctr_part/parasitics/TT.spef
 join_steps

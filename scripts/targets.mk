@@ -2,6 +2,7 @@
 # synth, or a layout stage whose build/<level>/<stage>.def exists (placed, routed)
 TARGET_STAGE ?= synth
 TARGET_DIR := $(BUILD)/targets/$(TARGET_STAGE)
+TARGET_GRADE_DIR := $(TARGET_DIR)/grade_$(GRADE)
 TARGET_PLATFORM := $(FLOW_HOME)/platforms/asap7
 TARGET_THREADS := 3
 TARGET_PERIOD := $(PERIOD_NS)
@@ -67,6 +68,7 @@ targets-vt: $(TARGET_NETLISTS)
 # The kit has Verilog models for RVT cells only, so every cell is modelled
 # from its Liberty function, without delays, into the build folder.
 TARGET_SIM := $(TARGET_DIR)/sim
+TARGET_RUN_DIR := $(TARGET_GRADE_DIR)/sim
 TARGET_BENCH := $(wildcard tb/models/fakeram*.sv) model/ctr_model_pkg.sv tb/ctr_tb_pkg.sv tb/ctr_tb_if.sv \
   tb/ctr_tb_env.sv tb/ctr_tb_test.sv tb/ctr_tb.sv tests/activity/ctr_activity.sv
 # The generated code is compiled without optimization, because that saves
@@ -92,42 +94,43 @@ window_workload := power
 window_quarter := quarter
 window_idle := idle
 
-$(TARGET_SIM)/%.vcd: $(TARGET_SIM)/obj/Vctr_activity $(BENCH_DIR)/obj/Vctr_tb
-	@$(BENCH_DIR)/obj/Vctr_tb +test=$* +period_ns=$(TARGET_PERIOD) > $(TARGET_SIM)/$*.rtl.log 2>&1 \
+$(TARGET_RUN_DIR)/%.vcd: $(TARGET_SIM)/obj/Vctr_activity $(BENCH_DIR)/obj/Vctr_tb
+	@mkdir -p $(TARGET_RUN_DIR)
+	@$(BENCH_DIR)/obj/Vctr_tb +test=$* +period_ns=$(TARGET_PERIOD) > $(TARGET_RUN_DIR)/$*.rtl.log 2>&1 \
 	  || { echo "RTL run $* failed"; exit 1; }
-	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$(window_$*)_start_ns" {print $$3 - 20}' $(TARGET_SIM)/$*.rtl.log); \
+	@start=$$(awk '$$1 == "FIGURE" && $$2 == "$(window_$*)_start_ns" {print $$3 - 20}' $(TARGET_RUN_DIR)/$*.rtl.log); \
 	test -n "$$start" || { echo "RTL run $* gives no $(window_$*)_start_ns"; exit 1; }; \
 	echo "gate-level run $*, dump from $$start ns"; \
 	$(TARGET_SIM)/obj/Vctr_activity +test=$* +period_ns=$(TARGET_PERIOD) +vcd=$@ +dump_from_ns=$$start \
-	  > $(TARGET_SIM)/$*.log 2>&1; \
+	  > $(TARGET_RUN_DIR)/$*.log 2>&1; \
 	status=$$?; \
-	last=$$(grep -v -e '^- ' -e '^$$' $(TARGET_SIM)/$*.log | tail -n 1); \
+	last=$$(grep -v -e '^- ' -e '^$$' $(TARGET_RUN_DIR)/$*.log | tail -n 1); \
 	if [ $$status -ne 0 ] || [ "$$last" != "BENCH PASS" ] || \
-	   grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(TARGET_SIM)/$*.log; then \
-	  echo "gate-level run $* FAIL, see $(TARGET_SIM)/$*.log"; \
-	  grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(TARGET_SIM)/$*.log; \
+	   grep -q -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(TARGET_RUN_DIR)/$*.log; then \
+	  echo "gate-level run $* FAIL, see $(TARGET_RUN_DIR)/$*.log"; \
+	  grep -m 5 -e 'BENCH FAIL' -e '%Error' -e 'Assertion failed' $(TARGET_RUN_DIR)/$*.log; \
 	  rm -f $@; exit 1; \
 	fi
 
 # The power tool annotates leaf pins only, so each pin of the netlists takes
 # the activity of its net in the window.
-$(TARGET_SIM)/%.saif: $(TARGET_SIM)/%.vcd $(TARGET_NETLISTS) scripts/activity.py
-	python3 scripts/activity.py --vcd $< --log $(TARGET_SIM)/$*.log --window $(window_$*) --saif $@ \
+$(TARGET_RUN_DIR)/%.saif: $(TARGET_RUN_DIR)/%.vcd $(TARGET_NETLISTS) scripts/activity.py
+	python3 scripts/activity.py --vcd $< --log $(TARGET_RUN_DIR)/$*.log --window $(window_$*) --saif $@ \
 	  $(TARGET_NETLISTS)
 
-targets-activity: $(addprefix $(TARGET_SIM)/,$(addsuffix .saif,$(TARGET_RUNS)))
+targets-activity: $(addprefix $(TARGET_RUN_DIR)/,$(addsuffix .saif,$(TARGET_RUNS)))
 
-.SECONDARY: $(addprefix $(TARGET_SIM)/,$(addsuffix .vcd,$(TARGET_RUNS)) $(addsuffix .saif,$(TARGET_RUNS)))
+.SECONDARY: $(addprefix $(TARGET_RUN_DIR)/,$(addsuffix .vcd,$(TARGET_RUNS)) $(addsuffix .saif,$(TARGET_RUNS)))
 
 # MACRO ENABLES
-targets-macros: $(addprefix $(TARGET_SIM)/,$(addsuffix .vcd,$(TARGET_RUNS)))
-	@rm -f $(TARGET_DIR)/macros.txt
+targets-macros: $(addprefix $(TARGET_RUN_DIR)/,$(addsuffix .vcd,$(TARGET_RUNS)))
+	@rm -f $(TARGET_GRADE_DIR)/macros.txt
 	@status=0; \
 	for run in $(TARGET_RUNS); do \
-	  python3 scripts/macro_enables.py --vcd $(TARGET_SIM)/$$run.vcd --log $(TARGET_SIM)/$$run.log \
-	    --run $$run >> $(TARGET_DIR)/macros.txt || status=1; \
+	  python3 scripts/macro_enables.py --vcd $(TARGET_RUN_DIR)/$$run.vcd --log $(TARGET_RUN_DIR)/$$run.log \
+	    --run $$run >> $(TARGET_GRADE_DIR)/macros.txt || status=1; \
 	done; \
-	cat $(TARGET_DIR)/macros.txt; exit $$status
+	cat $(TARGET_GRADE_DIR)/macros.txt; exit $$status
 
 # POWER
 # Standard-cell power of each window at the typical corner, then the ratios.
@@ -157,59 +160,65 @@ $(TARGET_DIR)/ctr_top.estimated.spef: $(BUILD)/ctr_top/$(TARGET_STAGE).def scrip
 
 # $(call power,corner,SAIF files,outputs,SPEF entries,log)
 define power
+mkdir -p $(TARGET_GRADE_DIR)
 PLATFORM_DIR=$(TARGET_PLATFORM) TOP=ctr_top CORNER=$(1) NETLISTS="$(TARGET_NETLISTS)" SAIFS="$(2)" \
-  OUTPUTS="$(3)" SPEF="$(4)" PARASITICS_REPORT=$(TARGET_DIR)/parasitics.txt SCOPE=ctr_activity/tb/dut \
+  OUTPUTS="$(3)" SPEF="$(4)" PARASITICS_REPORT=$(TARGET_GRADE_DIR)/parasitics.txt SCOPE=ctr_activity/tb/dut \
   PERIOD_NS=$(TARGET_PERIOD) ANNOTATED_MIN=99 \
   timeout $(TARGET_POWER_WALL_S) sta -no_init -exit -threads 1 scripts/power.tcl > $(5) 2>&1 \
   || { status=$$?; rm -f $(3); grep -h "^FAIL\|Error" $(5); echo "power at $(1) ended with status $$status, log in $(5)"; exit 1; }
 endef
 
 TARGET_POWER_WALL_S := 1800
-TARGET_SAIFS := $(addprefix $(TARGET_SIM)/,$(addsuffix .saif,$(TARGET_RUNS)))
-TARGET_POWER := $(addprefix $(TARGET_DIR)/power_,$(addsuffix .txt,$(TARGET_RUNS)))
+TARGET_SAIFS := $(addprefix $(TARGET_RUN_DIR)/,$(addsuffix .saif,$(TARGET_RUNS)))
+TARGET_POWER := $(addprefix $(TARGET_GRADE_DIR)/power_,$(addsuffix .txt,$(TARGET_RUNS)))
 
 # One session reads the netlists and parasitics once, then each window's
 # activity in turn.
 $(TARGET_POWER) &: $(TARGET_SAIFS) $(TARGET_NETLISTS) $(TARGET_TOP_SPEF) $(TARGET_PART_SPEF) scripts/power.tcl
-	$(call power,TT,$(TARGET_SAIFS),$(TARGET_POWER),$(TARGET_SPEF),$(TARGET_DIR)/power.log)
-	@grep -h "^parasitics\|^activity annotated\|^standard-cell power" $(TARGET_DIR)/power.log
+	$(call power,TT,$(TARGET_SAIFS),$(TARGET_POWER),$(TARGET_SPEF),$(TARGET_GRADE_DIR)/power.log)
+	@grep -h "^parasitics\|^activity annotated\|^standard-cell power" $(TARGET_GRADE_DIR)/power.log
+
+# At the mission's grade, full-load standard-cell power stays below release
+# 1.0's 77.76 mW.
+TARGET_FULL_LOAD_MW_7500 := 77.76
 
 targets-power: $(TARGET_POWER)
-	$(call judge,$(TARGET_DIR)/power.txt,python3 scripts/power_ratios.py --label "$(TARGET_LABEL)" \
-	  --workload $(TARGET_DIR)/power_workload.txt --quarter $(TARGET_DIR)/power_quarter.txt \
-	  --idle $(TARGET_DIR)/power_idle.txt)
+	$(call judge,$(TARGET_GRADE_DIR)/power.txt,python3 scripts/power_ratios.py --label "$(TARGET_LABEL) at grade $(GRADE)" \
+	  $(if $(TARGET_FULL_LOAD_MW_$(GRADE)),--full-load-below $(TARGET_FULL_LOAD_MW_$(GRADE))) \
+	  --workload $(TARGET_GRADE_DIR)/power_workload.txt --quarter $(TARGET_GRADE_DIR)/power_quarter.txt \
+	  --idle $(TARGET_GRADE_DIR)/power_idle.txt)
 
 # FIGURES FOR INTEGRATION
 # Leakage needs no parasitics, so the other corners take the full-load window
 # in sessions of their own, side by side.
 TARGET_CORNERS := SS FF
-TARGET_LEAKAGE := $(foreach corner,$(TARGET_CORNERS),$(TARGET_DIR)/leakage_$(corner).txt)
-TARGET_TOP_REPORT ?= $(BUILD)/signoff/ctr_top/report.json
-TARGET_PART_REPORT ?= $(BUILD)/signoff/ctr_part/report.json
+TARGET_LEAKAGE := $(foreach corner,$(TARGET_CORNERS),$(TARGET_GRADE_DIR)/leakage_$(corner).txt)
+TARGET_TOP_REPORT ?= $(BUILD)/signoff/ctr_top$(GRADE_SUFFIX)/report.json
+TARGET_PART_REPORT ?= $(BUILD)/signoff/ctr_part$(GRADE_SUFFIX)/report.json
 TARGET_BUMPS ?= $(BUILD)/ctr_top/reports/bumps.txt
 TARGET_TT_LIBS := $(foreach group,AO INVBUF OA SIMPLE SEQ,$(foreach vt,LVT SLVT,\
   $(firstword $(sort $(wildcard $(TARGET_PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*)))))
 
-$(TARGET_LEAKAGE) &: $(TARGET_SIM)/workload.saif $(TARGET_NETLISTS) scripts/power.tcl
+$(TARGET_LEAKAGE) &: $(TARGET_RUN_DIR)/workload.saif $(TARGET_NETLISTS) scripts/power.tcl
 	@status=0; jobs=; \
 	for corner in $(TARGET_CORNERS); do \
-	  ( $(call power,$$corner,$(TARGET_SIM)/workload.saif,$(TARGET_DIR)/leakage_$$corner.txt,,$(TARGET_DIR)/leakage_$$corner.log) ) & \
+	  ( $(call power,$$corner,$(TARGET_RUN_DIR)/workload.saif,$(TARGET_GRADE_DIR)/leakage_$$corner.txt,,$(TARGET_GRADE_DIR)/leakage_$$corner.log) ) & \
 	  jobs="$$jobs $$!"; \
 	done; \
 	for job in $$jobs; do wait $$job || status=1; done; \
 	if [ $$status -ne 0 ]; then rm -f $(TARGET_LEAKAGE); exit 1; fi
 	@grep -h "^standard-cell power" $(addsuffix .log,$(basename $(TARGET_LEAKAGE)))
 
-$(TARGET_DIR)/power_figures.txt: $(TARGET_POWER) $(TARGET_LEAKAGE) $(TARGET_TOP_REPORT) $(TARGET_PART_REPORT) \
+$(TARGET_GRADE_DIR)/power_figures.txt: $(TARGET_POWER) $(TARGET_LEAKAGE) $(TARGET_TOP_REPORT) $(TARGET_PART_REPORT) \
   $(TARGET_BUMPS) scripts/power_figures.py
-	python3 scripts/power_figures.py --workload $(TARGET_DIR)/power_workload.txt \
-	  --quarter $(TARGET_DIR)/power_quarter.txt --idle $(TARGET_DIR)/power_idle.txt \
-	  $(foreach corner,$(TARGET_CORNERS),--leakage $(corner)=$(TARGET_DIR)/leakage_$(corner).txt) \
+	python3 scripts/power_figures.py --workload $(TARGET_GRADE_DIR)/power_workload.txt \
+	  --quarter $(TARGET_GRADE_DIR)/power_quarter.txt --idle $(TARGET_GRADE_DIR)/power_idle.txt \
+	  $(foreach corner,$(TARGET_CORNERS),--leakage $(corner)=$(TARGET_GRADE_DIR)/leakage_$(corner).txt) \
 	  $(foreach lib,$(TARGET_TT_LIBS),--liberty $(lib)) --bumps $(TARGET_BUMPS) \
 	  --signoff ctr_top=$(TARGET_TOP_REPORT) --signoff ctr_part=$(TARGET_PART_REPORT) --output $@ \
 	  || { rm -f $@; exit 1; }
 
-targets-figures: $(TARGET_DIR)/power_figures.txt
+targets-figures: $(TARGET_GRADE_DIR)/power_figures.txt
 
 # The figures of the final layout with its extracted parasitics belong to the
 # targets run, so that the release run writes them.
@@ -220,6 +229,6 @@ endif
 # The table in the documents comes from the release run's figures. TARGET_RUN
 # is that run's label in the run table.
 TARGET_RUN ?=
-targets-table: $(TARGET_DIR)/power_figures.txt
+targets-table: $(TARGET_GRADE_DIR)/power_figures.txt
 	@test -n "$(TARGET_RUN)" || { echo "targets-table needs TARGET_RUN, the label of the run"; exit 1; }
-	python3 scripts/power_table.py --figures $< --run "$(TARGET_RUN)" --output doc/power_figures.rst
+	python3 scripts/power_table.py --figures $< --run "$(TARGET_RUN)" --output doc/power_figures$(GRADE_SUFFIX).rst

@@ -15,7 +15,7 @@ slacks() {
   tag=$(echo "$corner" | tr A-Z a-z)
   rm -f "$check_dir/$name.txt"
   timeout "$VIEW_TIME_LIMIT" env DESIGN="$design" MODE="$mode" CORNER="$corner" \
-    VIEW="$VIEW_DIR/ctr_top_${mode}_$tag.lib" SDC="$VIEW_DIR/ctr_top_${mode}_$tag.sdc" \
+    VIEW="$VIEW_DIR/ctr_top_${mode}_$tag.lib" SDC="$VIEW_DIR/${VIEW_SDC_PREFIX}_${mode}_$tag.sdc" \
     TOP_SIGNOFF="$TOP_SIGNOFF" PART_SIGNOFF="$PART_SIGNOFF" DERATES=constraints/ctr_top.sdc \
     PLATFORM_DIR="$PLATFORM_DIR" OUTPUT="$check_dir/$name.txt" "$@" \
     sta -no_init -exit -threads "$VIEW_THREADS" scripts/port_slacks.tcl > "$check_dir/$name.log" 2>&1
@@ -78,14 +78,14 @@ case $task in
       mode=${run%-*}
       corner=${run#*-}
       tag=$(echo "$corner" | tr A-Z a-z)
-      sdc=$VIEW_DIR/ctr_top_${mode}_$tag.sdc
+      sdc=$VIEW_DIR/${VIEW_SDC_PREFIX}_${mode}_$tag.sdc
       grep -v -- '-from \[get_clocks .*-to \[get_clocks ' "$sdc" > "$check_dir/$run.crossings.sdc"
       if [ $(( $(wc -l < "$sdc") - $(wc -l < "$check_dir/$run.crossings.sdc") )) -ne 4 ]; then
         echo "$sdc: four exceptions between the clocks were expected"
         failed=1
       fi
-      jobs+=("slacks netlist $mode $corner ${run}.signoff SDC=constraints/ctr_top_$mode.sdc")
-      jobs+=("slacks netlist $mode $corner ${run}.undriven SDC=constraints/ctr_top_$mode.sdc DRIVING_CELLS=0")
+      jobs+=("slacks netlist $mode $corner ${run}.signoff SDC=constraints/${VIEW_SDC_PREFIX}_$mode.sdc")
+      jobs+=("slacks netlist $mode $corner ${run}.undriven SDC=constraints/${VIEW_SDC_PREFIX}_$mode.sdc DRIVING_CELLS=0")
       jobs+=("slacks netlist $mode $corner ${run}.memories DERATES=$check_dir/no_derates.sdc")
       jobs+=("slacks netlist $mode $corner ${run}.crossings SDC=$check_dir/$run.crossings.sdc")
     done

@@ -7,6 +7,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 
 # ROUTED TIMING
 extract_for_timing $build_dir/filled.spef
+set_input_delay {*}[at_mean_arrival core_clk] -min -$scan_in_hold_margin [get_ports scan_in*]
 report_corner_timing $corners
 
 # ECO

@@ -69,3 +69,8 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # On release 1.0, sign-off read the worst hold slack 5.7 ps below the flow's
 # final figure at SS and 1.4 ps below it at FF.
 set eco_hold_margin 6
+# Sign-off's reference register for the port budgets arrived 20 ps before the
+# flow's at FF on the first layout of the 8533 grade, and a scan input reaches
+# its first flop through its port buffer alone. The ECO repairs the scan
+# inputs' hold against input delays that much earlier.
+set scan_in_hold_margin 20

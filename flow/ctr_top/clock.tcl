@@ -353,6 +353,7 @@ estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
+remove_unloaded_buffers
 detailed_placement
 check_placement
 

@@ -107,6 +107,7 @@ foreach line [split [read $sdc_file] \n] {
 close $sdc_file
 repair_timing -setup -setup_margin 0
 repair_hold $eco_hold_margin
+remove_unloaded_buffers
 
 # Cells that the repair neither added nor resized are locked, so that
 # detailed placement moves only the new and resized ones.

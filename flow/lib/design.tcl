@@ -167,3 +167,39 @@ proc placed_share {} {
   }
   return [expr {$total ? double($placed) / $total : 0}]
 }
+
+# Setup repair can leave a buffer or an inverter whose output drives nothing.
+# These are removed with their output nets, until none is left.
+proc remove_unloaded_buffers {} {
+  set block [ord::get_db_block]
+  set removed 0
+  while 1 {
+    set found {}
+    foreach inst [$block getInsts] {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+        continue
+      }
+      set output [$inst findITerm Y]
+      if {$output eq "NULL" || $output eq ""} {
+        continue
+      }
+      set net [$output getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0)} {
+        lappend found $inst
+      }
+    }
+    if {[llength $found] == 0} {
+      break
+    }
+    foreach inst $found {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      if {$net ne "NULL"} {
+        odb::dbNet_destroy $net
+      }
+      incr removed
+    }
+  }
+  puts "unloaded buffers removed: $removed"
+}
+
