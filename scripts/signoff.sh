@@ -42,20 +42,38 @@ step() {
   report_step "$1"
 }
 
-# Steps in the background, reported in order once all of them have ended.
+# Steps in the background, reported in order once they have ended.
+# join_steps waits for every one; join_steps NAME... for those alone.
 background=()
+declare -A step_pid
 start() {
   background+=("$1")
   run_step "$@" &
+  step_pid[$1]=$!
 }
 
 join_steps() {
-  wait
-  for name in "${background[@]}"; do
+  local names=("$@") name kept=()
+  [ ${#names[@]} -gt 0 ] || names=("${background[@]}")
+  for name in "${names[@]}"; do
+    wait "${step_pid[$name]}"
     report_step "$name"
   done
-  background=()
+  for name in "${background[@]}"; do
+    [[ " ${names[*]} " == *" $name "* ]] || kept+=("$name")
+  done
+  background=("${kept[@]}")
 }
+
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs. The second run
+# of each level then starts a minute after the first, so that the two never
+# write the file at once.
+record=()
+stagger=0
+if [ -n "${SIGNOFF_RECORD:-}" ]; then
+  record=(--record)
+  stagger=60
+fi
 
 # BUILD
 step synthesis make synth
@@ -68,8 +86,8 @@ step top-layout make gds-top build/ctr_top/views/ctr_top.lef
 # reads the partition's report of the same grade. The checks that need only
 # the final layouts, and the gate-level runs of the power targets, go beside
 # the partition's runs.
-start signoff-part-8533 signoff run signoff/ctr_part_8533.toml -j 4
-start signoff-part signoff run signoff/ctr_part.toml -j 4
+start signoff-part-8533 signoff run signoff/ctr_part_8533.toml -j 4 "${record[@]}"
+start signoff-part sh -c "sleep $stagger && exec signoff run signoff/ctr_part.toml -j 4 ${record[*]}"
 start reset-xcheck make xcheck
 start scan-shift make scan-shift SCAN_PART_DB=build/ctr_part/final.odb SCAN_TOP_DB=build/ctr_top/final.odb
 start floorplan-rules make check-floorplan
@@ -79,13 +97,13 @@ start cell-counts make cell-counts buffer-classes
 start equiv-final-part make equiv-placed PLACED_PART_DB=build/ctr_part/final.odb EQUIV_PLACED=build/ctr_part/equiv/final
 start clock-checks make clock-checks clock-checks-faults clock-mutants
 # The two grades share the gate-level netlists and testbench build, so their
-# runs follow each other.
+# runs follow each other, beside the sign-off runs of both levels.
 start target-activity sh -c "make targets-gating targets-vt targets-macros targets-activity TARGET_STAGE=final GRADE=8533 \
   && make targets-macros targets-activity TARGET_STAGE=final GRADE=7500"
-join_steps
+join_steps signoff-part-8533 signoff-part reset-xcheck scan-shift floorplan-rules cell-counts equiv-final-part
 
-start signoff-top-8533 signoff run signoff/ctr_top_8533.toml -j 7
-start signoff-top signoff run signoff/ctr_top.toml -j 7
+start signoff-top-8533 signoff run signoff/ctr_top_8533.toml -j 6 "${record[@]}"
+start signoff-top sh -c "sleep $stagger && exec signoff run signoff/ctr_top.toml -j 6 ${record[*]}"
 join_steps
 
 # CHECKS ON THE SIGN-OFF EXTRACTION
