@@ -17,6 +17,10 @@ PERIOD_NS := $(GRADE_PERIOD_NS_$(GRADE))
 ifeq ($(PERIOD_NS),)
 $(error GRADE $(GRADE) has no period in designs/grades.mk)
 endif
+# Registers on port paths are held to 5% of the faster grade's period from
+# their level's mean arrival at both grades, by the clock stage and by flat
+# timing.
+PORT_REGISTER_LIMIT_PS := $(shell echo '$(GRADE_PERIOD_NS_$(LAYOUT_GRADE))' | awk '{printf "%g", 50 * $$1}')
 
 include tools/tools.mk
 -include tb/bench.mk
@@ -196,12 +200,9 @@ scan-shift-top: scan-shift-part
 # Both levels' final netlists and parasitics from their sign-off runs, each
 # partition copy with its own parasitics, in both modes at the slow and fast
 # corners. The four runs go side by side.
-# Registers on port paths are held to 5% of the faster grade's period from
-# their level's mean arrival at both grades.
 FLAT_DIR := $(BUILD)/flat/grade_$(GRADE)
 FLAT_PART_SIGNOFF ?= $(BUILD)/signoff/ctr_part$(GRADE_SUFFIX)
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top$(GRADE_SUFFIX)
-PORT_REGISTER_LIMIT_PS := $(shell echo '$(GRADE_PERIOD_NS_$(LAYOUT_GRADE))' | awk '{printf "%g", 50 * $$1}')
 
 .PHONY: flat-timing
 flat-timing:

@@ -8,7 +8,8 @@ OPENROAD := openroad -no_init -exit
 # netlists.
 PDK_ROOT ?= /opt/pdk
 CELL_NETLISTS := $(sort $(wildcard $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_*.cdl))
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) CELL_NETLISTS="$(CELL_NETLISTS)"
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) CELL_NETLISTS="$(CELL_NETLISTS)" \
+  PORT_REGISTER_LIMIT_PS=$(PORT_REGISTER_LIMIT_PS)
 FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
 
 PART_DIR := $(BUILD)/ctr_part

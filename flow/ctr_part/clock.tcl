@@ -58,5 +58,8 @@ check_placement
 estimate_parasitics -placement
 report_corner_timing $corners
 report_clock_tree $corners
+set data_ports [get_ports -regexp {(?!(clk|scan_en|test_mode|scan_in.*|scan_out.*)$).*}]
+check_port_registers [get_ports $data_ports -filter "direction == input"] \
+  [get_ports $data_ports -filter "direction == output"] $::env(PORT_REGISTER_LIMIT_PS)
 
 save_stage clocked

@@ -360,6 +360,8 @@ check_placement
 estimate_parasitics -placement
 report_corner_timing $corners
 report_clock_tree $corners
+check_port_registers [get_ports {s_axis_tdata* s_axis_tuser* s_axis_tvalid s_axis_tlast m_axis_tready}] \
+  [get_ports {m_axis_tdata* m_axis_tuser* m_axis_tvalid m_axis_tlast s_axis_tready}] $::env(PORT_REGISTER_LIMIT_PS)
 
 save_stage clocked
 check_global_skew [clock_groups] $corners $global_skew

@@ -92,3 +92,61 @@ proc check_flow_rules {} {
   }
   puts "flow rules: clean"
 }
+
+# PORT REGISTERS
+# Registers on the level's port paths must sit within limit ps of the mean
+# clock arrival of the level's registers, late at the slow corner and early at
+# the fast one. Memories and partitions are left out.
+proc check_port_registers {inputs outputs limit} {
+  set ports {}
+  foreach pin [get_fanout -from $inputs -endpoints_only -flat] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro]} {
+      continue
+    }
+    foreach candidate [get_pins -of_objects $cell] {
+      if {[get_property $candidate is_register_clock]} {
+        dict set ports [get_full_name $candidate] $candidate
+      }
+    }
+  }
+  foreach pin [get_fanin -to $outputs -startpoints_only -flat] {
+    if {[get_property $pin is_register_clock] && ![get_property [get_cells -of_objects $pin] is_macro]} {
+      dict set ports [get_full_name $pin] $pin
+    }
+  }
+  set registers {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {![get_property [get_cells -of_objects $pin] is_macro]} {
+      lappend registers $pin
+    }
+  }
+  if {[dict size $ports] == 0 || [llength $registers] == 0} {
+    error "port registers: [dict size $ports] port registers and [llength $registers] registers found"
+  }
+  set failed 0
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set total 0.0
+    foreach pin $registers {
+      set total [expr {$total + [get_property $pin $property]}]
+    }
+    set mean [expr {$total / [llength $registers]}]
+    set worst 0.0
+    set worst_pin ""
+    foreach pin [dict values $ports] {
+      set offset [expr {abs([get_property $pin $property] - $mean)}]
+      if {$offset >= $worst} {
+        set worst $offset
+        set worst_pin [get_full_name $pin]
+      }
+    }
+    puts [format "port registers %s: %.1f ps from the mean of %d registers at worst, %d port registers (limit %.1f), %s" \
+      $corner $worst [llength $registers] [dict size $ports] $limit $worst_pin]
+    if {$worst > $limit} {
+      set failed 1
+    }
+  }
+  if {$failed} {
+    error "port registers lie more than $limit ps from the mean clock arrival"
+  }
+}
