@@ -422,6 +422,28 @@ proc relink_chain {chain path} {
   set term [$buffer findITerm A]
   set old [$term getNet]
   if {$old ne $source} {
+    # Timing repair may also have hung logic on the port buffer's output. That
+    # logic goes back to the net that the buffer copied, which keeps its value.
+    set output [[$buffer findITerm Y] getNet]
+    set port [$block findBTerm "scan_out\[$chain\]"]
+    if {$output ne "NULL"} {
+      foreach load [$output getITerms] {
+        if {[$load getInst] eq $buffer || ![$load isInputSignal]} {
+          continue
+        }
+        # The port's own output buffer stays.
+        set load_output [[$load getInst] findITerm Y]
+        if {$load_output ne "NULL" && [$load_output getNet] ne "NULL" && [[$load_output getNet] getName] eq [[$port getNet] getName]} {
+          continue
+        }
+        if {$old eq "NULL"} {
+          error "scan_out_buffer_$chain drives [[$load getInst] getName] and copies no net"
+        }
+        $load disconnect
+        $load connect $old
+        puts "scan restitch: [[$load getInst] getName] moved off scan_out_buffer_$chain"
+      }
+    }
     if {$old ne "NULL"} {
       $term disconnect
     }
