@@ -151,7 +151,7 @@ $(KIT_CELLS): scripts/kit_cells.tcl
 xcheck:
 	@mkdir -p $(XCHECK_DIR)/rtl
 	printf '%s\n' tb/models/ICGx2_ASAP7_75t_L.sv $(MEMORY_MODELS) $(XCHECK_RTL) $(XCHECK_BENCH) > $(XCHECK_DIR)/rtl/files.f
-	$(call simulate,ctr_xcheck_tb,$(XCHECK_DIR)/rtl)
+	$(call simulate,ctr_xcheck_tb,$(XCHECK_DIR)/rtl,+period_ns=$(PERIOD_NS))
 	grep -h '^XCHECK' $(XCHECK_DIR)/rtl/sim.log
 	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/rtl/sim.log
 
@@ -159,7 +159,7 @@ xcheck-netlist: $(KIT_CELLS) $(XCHECK_TOP_NETLIST) $(XCHECK_PART_NETLIST)
 	@mkdir -p $(XCHECK_DIR)/netlist
 	printf '%s\n' $(KIT_CELLS) $(MEMORY_MODELS) $(PKG) $(XCHECK_PART_NETLIST) $(XCHECK_TOP_NETLIST) \
 	  $(XCHECK_BENCH) > $(XCHECK_DIR)/netlist/files.f
-	$(call simulate,ctr_xcheck_tb,$(XCHECK_DIR)/netlist,$(SIM_NETLIST))
+	$(call simulate,ctr_xcheck_tb,$(XCHECK_DIR)/netlist,$(SIM_NETLIST) +period_ns=$(PERIOD_NS))
 	grep -h '^XCHECK' $(XCHECK_DIR)/netlist/sim.log
 	grep -q '^XCHECK PASS$$' $(XCHECK_DIR)/netlist/sim.log
 

@@ -5,7 +5,6 @@ module ctr_xcheck_tb;
 
   import ctr_pkg::SCAN_CHAINS;
 
-  localparam realtime CLK_PERIOD = 1.0667;
   localparam realtime TCK_PERIOD = 8.0;
   localparam int      REPORT_LIMIT = 20;
   localparam logic [31:0] IDCODE = 32'h0C7A_0001;
@@ -47,7 +46,15 @@ module ctr_xcheck_tb;
 
   ctr_top dut (.*);
 
-  always #(CLK_PERIOD / 2.0) clk = !clk;
+  // The core clock's period comes from the grade, as +period_ns in ns.
+  realtime clk_period;
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period) || clk_period <= 0.0) begin
+      $display("XCHECK FAIL no +period_ns given");
+      $finish;
+    end
+    forever #(clk_period / 2.0) clk = !clk;
+  end
   always #(TCK_PERIOD / 2.0) tck = !tck;
 
   // UNKNOWN CHECKS
@@ -120,7 +127,7 @@ module ctr_xcheck_tb;
     while (s_axis_tready !== 1'b1)
       @(negedge clk);
     @(posedge clk);
-    #(CLK_PERIOD / 4.0);
+    #(clk_period / 4.0);
     s_axis_tvalid = 1'b0;
     s_axis_tdata  = 'x;
     s_axis_tuser  = 'x;
