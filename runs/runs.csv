@@ -1,53 +1,55 @@
-run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit
-synth-1,ctr_part,synthesis,2,0,,,,,be4b2ea
-synth-1,ctr_top,synthesis,6,0,,,,,be4b2ea
-place-1,ctr_top,placement,-374,,,,,,7ad3bf0
-place-2,ctr_part,placement,77,0,,0,,26422,7ad3bf0
-place-2,ctr_top,placement,165,0,,0,,168940,7ad3bf0
-synth-2,ctr_top,synthesis,6,0,,,,,
-place-3,ctr_top,placement,102,0,,,,168940,
-place-4,ctr_top,placement,132,0,,,,168940,
-place-5,ctr_top,placement,48,0,,,,168940,
-place-6,ctr_top,placement,103,0,,,,168940,
-clock-1,ctr_top,clock tree,73,0,10,,,168940,
-clock-2,ctr_top,clock tree,42,0,10,,,168940,
-clock-3,ctr_top,clock tree,56,0,10,,,168940,
-clock-4,ctr_top,clock tree,38,0,10,,,168940,
-clock-5,ctr_top,clock tree,42,0,10,,,168940,
-clock-6,ctr_top,clock tree,67,0,10,,,168940,
-route-1,ctr_top,detailed route,,,,,4343,168940,
-route-2,ctr_top,detailed route,87,0,10,,10,168940,
-route-3,ctr_top,detailed route,67,0,3,0,0,168940,
-clock-1,ctr_part,clock tree,60.5,0,10.0,,,26422,
-route-1,ctr_part,detailed route,,,,0,1,26422,
-route-2,ctr_part,detailed route,65.9,0,7.8,0,0,26422,
-signoff-1,ctr_part,signoff,73.7,0,8.5,0,0,26422,
-route-3,ctr_part,detailed route,51.7,0,5.7,0,0,26422,
-clock-7,ctr_top,clock tree,60,0,10,,,168940,
-route-4,ctr_top,detailed route,53,0,3,0,0,168940,
-signoff-2,ctr_part,signoff,56.3,0,8.4,0,0,26422,
-route-5,ctr_top,detailed route,41,0,10,0,0,168940,
-signoff-3,ctr_part,sign-off,56.3,0,8.4,0,0,27149,8bf03e3
-signoff-1,ctr_top,signoff,106,,-8,,,168940,
-route-6,ctr_top,detailed route,20,0,7,0,0,168940,
-eco-1,ctr_top,eco,13,0,15,0,0,168940,
-signoff-2,ctr_top,signoff,25,,13,,,168940,
-clock-8,ctr_top,clock tree,82.8,0,10.0,,,168940,5c43479
-eco-2,ctr_top,eco,42.4,0,15.0,0,0,168940,5c43479
-signoff-3,ctr_top,sign-off,64.9,0,14.1,0,0,168940,5c43479
-eco-3,ctr_part,eco,63.3,0,7.6,0,0,27149,9dbce86
-signoff-4,ctr_part,sign-off,67.4,0,6.2,0,0,27149,9dbce86
-route-7,ctr_top,detailed route,69.1,0,3.8,0,0,168940,9dbce86
-eco-3,ctr_top,eco,40.0,0,15.0,0,0,168940,9dbce86
-signoff-4,ctr_top,sign-off,52.8,0,14.0,0,0,168940,9dbce86
-release-1,ctr_part,sign-off,67.4,0,6.2,0,0,27149,de79a15
-release-1,ctr_top,sign-off,52.8,0,14.0,0,0,168940,de79a15
-eco-5,ctr_top,eco,126.5,0,12.1,0,0,168940,before 9057a6a
-eco-6,ctr_top,eco,34.2,0,10.9,0,0,168940,before 9057a6a
-eco-7,ctr_top,eco,107.1,0,12.7,0,0,168940,9057a6a
-eco-8,ctr_part,eco,85.4,0,11.1,0,0,27149,7702ecd
-eco-8,ctr_top,eco,103.9,0,13.3,0,0,168940,7702ecd
-signoff-6,ctr_part,sign-off,90.2,0,10.7,0,0,27149,7702ecd
-signoff-6,ctr_top,sign-off,114.8,0,12.3,0,0,168940,7702ecd
-release-2,ctr_part,sign-off,90.2,0,10.7,0,0,27149,3f9a8d4
-release-2,ctr_top,sign-off,114.8,0,12.3,0,0,168940,3f9a8d4
+run,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,commit,grade
+synth-1,ctr_part,synthesis,2,0,,,,,be4b2ea,7500
+synth-1,ctr_top,synthesis,6,0,,,,,be4b2ea,7500
+place-1,ctr_top,placement,-374,,,,,,7ad3bf0,7500
+place-2,ctr_part,placement,77,0,,0,,26422,7ad3bf0,7500
+place-2,ctr_top,placement,165,0,,0,,168940,7ad3bf0,7500
+synth-2,ctr_top,synthesis,6,0,,,,,,7500
+place-3,ctr_top,placement,102,0,,,,168940,,7500
+place-4,ctr_top,placement,132,0,,,,168940,,7500
+place-5,ctr_top,placement,48,0,,,,168940,,7500
+place-6,ctr_top,placement,103,0,,,,168940,,7500
+clock-1,ctr_top,clock tree,73,0,10,,,168940,,7500
+clock-2,ctr_top,clock tree,42,0,10,,,168940,,7500
+clock-3,ctr_top,clock tree,56,0,10,,,168940,,7500
+clock-4,ctr_top,clock tree,38,0,10,,,168940,,7500
+clock-5,ctr_top,clock tree,42,0,10,,,168940,,7500
+clock-6,ctr_top,clock tree,67,0,10,,,168940,,7500
+route-1,ctr_top,detailed route,,,,,4343,168940,,7500
+route-2,ctr_top,detailed route,87,0,10,,10,168940,,7500
+route-3,ctr_top,detailed route,67,0,3,0,0,168940,,7500
+clock-1,ctr_part,clock tree,60.5,0,10.0,,,26422,,7500
+route-1,ctr_part,detailed route,,,,0,1,26422,,7500
+route-2,ctr_part,detailed route,65.9,0,7.8,0,0,26422,,7500
+signoff-1,ctr_part,signoff,73.7,0,8.5,0,0,26422,,7500
+route-3,ctr_part,detailed route,51.7,0,5.7,0,0,26422,,7500
+clock-7,ctr_top,clock tree,60,0,10,,,168940,,7500
+route-4,ctr_top,detailed route,53,0,3,0,0,168940,,7500
+signoff-2,ctr_part,signoff,56.3,0,8.4,0,0,26422,,7500
+route-5,ctr_top,detailed route,41,0,10,0,0,168940,,7500
+signoff-3,ctr_part,sign-off,56.3,0,8.4,0,0,27149,8bf03e3,7500
+signoff-1,ctr_top,signoff,106,,-8,,,168940,,7500
+route-6,ctr_top,detailed route,20,0,7,0,0,168940,,7500
+eco-1,ctr_top,eco,13,0,15,0,0,168940,,7500
+signoff-2,ctr_top,signoff,25,,13,,,168940,,7500
+clock-8,ctr_top,clock tree,82.8,0,10.0,,,168940,5c43479,7500
+eco-2,ctr_top,eco,42.4,0,15.0,0,0,168940,5c43479,7500
+signoff-3,ctr_top,sign-off,64.9,0,14.1,0,0,168940,5c43479,7500
+eco-3,ctr_part,eco,63.3,0,7.6,0,0,27149,9dbce86,7500
+signoff-4,ctr_part,sign-off,67.4,0,6.2,0,0,27149,9dbce86,7500
+route-7,ctr_top,detailed route,69.1,0,3.8,0,0,168940,9dbce86,7500
+eco-3,ctr_top,eco,40.0,0,15.0,0,0,168940,9dbce86,7500
+signoff-4,ctr_top,sign-off,52.8,0,14.0,0,0,168940,9dbce86,7500
+release-1,ctr_part,sign-off,67.4,0,6.2,0,0,27149,de79a15,7500
+release-1,ctr_top,sign-off,52.8,0,14.0,0,0,168940,de79a15,7500
+eco-5,ctr_top,eco,126.5,0,12.1,0,0,168940,before 9057a6a,7500
+eco-6,ctr_top,eco,34.2,0,10.9,0,0,168940,before 9057a6a,7500
+eco-7,ctr_top,eco,107.1,0,12.7,0,0,168940,9057a6a,7500
+eco-8,ctr_part,eco,85.4,0,11.1,0,0,27149,7702ecd,7500
+eco-8,ctr_top,eco,103.9,0,13.3,0,0,168940,7702ecd,7500
+signoff-6,ctr_part,sign-off,90.2,0,10.7,0,0,27149,7702ecd,7500
+signoff-6,ctr_top,sign-off,114.8,0,12.3,0,0,168940,7702ecd,7500
+release-2,ctr_part,sign-off,90.2,0,10.7,0,0,27149,3f9a8d4,7500
+release-2,ctr_top,sign-off,114.8,0,12.3,0,0,168940,3f9a8d4,7500
+start-8533,ctr_part,final,-39.0,-739.2,10.7,,,,3f9a8d4,8533
+start-8533,ctr_top,final,-14.4,-21.7,12.3,,,,3f9a8d4,8533
