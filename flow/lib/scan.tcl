@@ -422,18 +422,36 @@ proc relink_chain {chain path} {
   set term [$buffer findITerm A]
   set old [$term getNet]
   if {$old ne $source} {
-    # Timing repair may also have hung logic on the port buffer's output. That
-    # logic goes back to the net that the buffer copied, which keeps its value.
-    set output [[$buffer findITerm Y] getNet]
+    # Timing repair may also have hung logic on the port's path, from this
+    # buffer to the port. That logic goes back to the net that the buffer
+    # copied, which keeps its value.
     set port [$block findBTerm "scan_out\[$chain\]"]
-    if {$output ne "NULL"} {
-      foreach load [$output getITerms] {
-        if {[$load getInst] eq $buffer || ![$load isInputSignal]} {
-          continue
+    set path_insts [list $buffer]
+    set path_nets {}
+    set net [$port getNet]
+    while 1 {
+      lappend path_nets $net
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver [$candidate getInst]
         }
-        # The port's own output buffer stays.
-        set load_output [[$load getInst] findITerm Y]
-        if {$load_output ne "NULL" && [$load_output getNet] ne "NULL" && [[$load_output getNet] getName] eq [[$port getNet] getName]} {
+      }
+      if {$driver eq "" || $driver eq $buffer} {
+        break
+      }
+      if {![string match BUF* [[$driver getMaster] getName]]} {
+        error "scan_out\[$chain\] is driven by [$driver getName], not through buffers from scan_out_buffer_$chain"
+      }
+      lappend path_insts $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    if {$driver ne $buffer} {
+      error "scan_out\[$chain\] is not reached from scan_out_buffer_$chain"
+    }
+    foreach net $path_nets {
+      foreach load [$net getITerms] {
+        if {[$load getInst] in $path_insts || ![$load isInputSignal]} {
           continue
         }
         if {$old eq "NULL"} {
@@ -441,7 +459,7 @@ proc relink_chain {chain path} {
         }
         $load disconnect
         $load connect $old
-        puts "scan restitch: [[$load getInst] getName] moved off scan_out_buffer_$chain"
+        puts "scan restitch: [[$load getInst] getName] moved off the path of scan_out\[$chain\]"
       }
     }
     if {$old ne "NULL"} {
