@@ -36,10 +36,11 @@ wait
 passed=$(grep -c . "$log_dir/passed" 2>/dev/null || echo 0)
 failed=$(grep -c . "$log_dir/failed" 2>/dev/null || echo 0)
 # SPEED GRADES
-# The bench and design checks above are the same at both grades and run at
-# the mission's; the faster grade's configurations get the lock check.
-step part-8533-lock signoff run signoff/ctr_part_8533.toml --only lock --out build/signoff/ci_part_8533
-step top-8533-lock signoff run signoff/ctr_top_8533.toml --only lock --out build/signoff/ci_top_8533
+# The bench runs above are the same at both grades and run at the mission's.
+# The faster grade's configurations get the lock check and their own design
+# descriptions' check.
+step part-8533-lock signoff run signoff/ctr_part_8533.toml --only lock,design --out build/signoff/ci_part_8533
+step top-8533-lock signoff run signoff/ctr_top_8533.toml --only lock,design --out build/signoff/ci_top_8533
 step grade-files make grades-check
 step check-model make check-model
 step clock-checks make clock-checks
