@@ -84,7 +84,11 @@ foreach port [get_ports -filter "direction == input"] {
     set cell
   }]
   if {[llength $bare]} {
-    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name ${name}_port
+    # A bus bit's brackets stay out of the buffer's name: the parasitics
+    # write them escaped, and sign-off then found no parasitics for the
+    # buffer's nets.
+    set buffer_name "[string map {[ _ ] _} $name]_port"
+    insert_buffer -net [get_full_name $net] -buffer_cell BUFx2_ASAP7_75t_L -buffer_name $buffer_name
     puts "eco: port buffer on $name ahead of [llength $loads] loads"
   }
 }
