@@ -65,8 +65,8 @@ join_steps() {
   background=("${kept[@]}")
 }
 
-# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs. The second run
-# of each level then starts a minute after the first, so that the two never
+# SIGNOFF_RECORD=1 renews runs/signoff.csv from these runs. The partition's
+# second run then starts a minute after the first, so that the two never
 # write the file at once.
 record=()
 stagger=0
@@ -102,8 +102,10 @@ start target-activity sh -c "make targets-gating targets-vt targets-macros targe
   && make targets-macros targets-activity TARGET_STAGE=final GRADE=7500"
 join_steps signoff-part-8533 signoff-part reset-xcheck scan-shift floorplan-rules cell-counts equiv-final-part
 
-start signoff-top-8533 signoff run signoff/ctr_top_8533.toml -j 6 "${record[@]}"
-start signoff-top sh -c "sleep $stagger && exec signoff run signoff/ctr_top.toml -j 6 ${record[*]}"
+# The tops' runs follow each other: two side by side took more memory than
+# the machine has, and the second was stopped.
+step signoff-top-8533 signoff run signoff/ctr_top_8533.toml -j 8 "${record[@]}"
+step signoff-top signoff run signoff/ctr_top.toml -j 8 "${record[@]}"
 join_steps
 
 # CHECKS ON THE SIGN-OFF EXTRACTION
