@@ -240,3 +240,61 @@ level.
      - ``make clock-checks``, ``clock-checks-faults`` (each check seen
        failing on a gate held open) and ``clock-mutants`` (root gate stuck
        open killed)
+
+Review of the release 1.2 plan
+------------------------------
+
+The plan for release 1.2 (the 8533 speed grade, one layout closed at
+937.5 ps and signed off at both grades) was reviewed before the changes were
+made. Its four findings are below. Nothing in them eases a requirement.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R18
+     - The sign-off command holds the registers on port paths within 5% of
+       the period of their level's mean clock arrival: 53.3 ps at 1066.7 ps
+       but 46.9 ps at 937.5 ps. A tree that passes at the 7500 grade can fail
+       at the 8533 grade while global skew stays far inside 100 ps.
+     - medium
+     - 46.9 ps is the clock stage's limit for port registers at both levels
+       and both grades. The clock stage stops when a port register lies
+       further from its level's mean arrival, late at SS or early at FF.
+     - sign-off ``clocks`` of ``ctr_part_8533`` and ``ctr_top_8533``; the
+       clock stage's ``port registers`` lines; ``flat-timing`` at SS and FF
+       at both grades
+   * - R19
+     - "Hold buffers, clock tree and skew should not change" cannot tell a
+       normal change from a regression: every new netlist gets a new
+       placement, tree and chain order.
+     - medium
+     - Budgets instead: at most 1,213 hold buffers a partition, 5,000 at the
+       top and 6,413 in the whole block; each memory's clock pin within 20 ps
+       of its partner registers' mean arrival; global skew at most 100 ps;
+       at most 145,000 placed cells in the whole block.
+     - ``cell-counts``, ``buffer-classes``, ``flat-timing`` (memory clock
+       pins, skew)
+   * - R20
+     - Figures written as numbers miss the period change: the top's reset
+       and TAP/core crossing bounds were written as 1066.7 ps, and the flow
+       targets, bench period and design descriptions held 1.0667.
+     - low
+     - Each grade's core period is one line of ``designs/grades.mk``. The
+       grade's mode constraints and design descriptions are generated from
+       it by ``scripts/grades.py``, the shared constraints take the bounds
+       from it, and make passes it to the bench, the power runs, flat timing
+       and the reset check. ``make grades-check`` fails on a stale file.
+     - ``grades-check`` in CI; the 8533 grade's constraint values in the
+       release record; ``max_delays_ns`` in the sign-off figures
+   * - R21
+     - The plan allowed 5% over release 1.1's 74.83 mW at the 7500 grade
+       (78.57 mW), but the standing target is below release 1.0's 77.76 mW.
+     - low
+     - The power targets at the 7500 grade fail at 77.76 mW and above.
+     - ``targets`` at the 7500 grade (``power.txt``)

@@ -4,8 +4,9 @@ Douc-CTR plan
 Douc-CTR is the click-through-rate scorer of one auction queue. It takes a
 candidate as a tag and 32 hashed categorical feature IDs, looks each ID up in
 an embedding table and a linear table, computes a factorization-machine score
-and returns a 16-bit sigmoid of it. It runs at 937.5 MHz, the clock of the
-LPDDR5X controller, in ASAP7. The block is a top (``ctr_top``) with four
+and returns a 16-bit sigmoid of it. It runs at the LPDDR5X controller's clock
+over eight, in ASAP7. One layout serves two speed grades: 937.5 MHz beside a
+7,500 MT/s controller and 1,066.7 MHz beside an 8,533 MT/s one. The block is a top (``ctr_top``) with four
 copies of one hardened partition (``ctr_part``). What is seen at the ports is
 in the Douc-CTR interface specification. This page gives the structure, the
 floorplan, the clocks, the power plan and the test plan, and derives the main
@@ -251,7 +252,7 @@ Clocks and resets
      - drives
    * - ``core_clk``
      - ``clk``
-     - 1066.7 ps
+     - 1066.7 ps (grade 7500), 937.5 ps (grade 8533)
      - func
      - every flop but the TAP's
    * - ``scan_clk``
@@ -327,9 +328,50 @@ Port budgets
      - 25% of their clock
      -
    * - partition ports
-     - 640 ps (60% of the period)
+     - 60% of the period
      - the partition keeps 40% inside its edge; every port is registered on
        both sides
+
+The stream ports' delays are the DMA's flight across the die and the ranking
+unit's input path, which do not shrink with the clock, so they stay in
+picoseconds at both grades and the block's own share shrinks. The partition's
+split is a share of the period at both grades. The budgets count from the
+mean clock arrival at the registers of each level.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - grade 7500
+     - grade 8533
+   * - core period
+     - 1066.7 ps
+     - 937.5 ps
+   * - block's share of an ingress path (period less 420 ps)
+     - 646.7 ps
+     - 517.5 ps
+   * - block's share of an egress path (period less 375 ps)
+     - 691.7 ps
+     - 562.5 ps
+   * - partition port, outside (60%)
+     - 640.0 ps
+     - 562.5 ps
+   * - partition port, inside (40%)
+     - 426.7 ps
+     - 375.0 ps
+   * - scan ports in functional mode (25% of the core period)
+     - 266.7 ps
+     - 234.4 ps
+   * - bound on ``rst_n`` and on the TAP/core crossings (one core period)
+     - 1066.7 ps
+     - 937.5 ps
+   * - port registers from their level's mean clock arrival (5% of the period)
+     - 53.3 ps
+     - 46.9 ps
+
+The sign-off command holds port registers to 5% of the period, so a tree that
+passes at 1066.7 ps can fail at 937.5 ps. The clock stage therefore aims at
+46.9 ps at both grades, and flat timing checks it at SS and FF.
 
 Floorplan
 ---------
@@ -408,8 +450,11 @@ The requirement allows 3% static drop per rail at 1.25 times full-load
 power. Static drop is linear in current, so that is 2.4% at full load. We
 give 1.9% to the top (bumps to the partition pins and the spine's cells) and
 0.5% to the partition (M6 crossings to its cells and macros). Full load is the
-testbench's ``workload`` run, in which every bank reads in every cycle, so the
-macros alone draw 32 x 3.0 + 8 x 1.0 = 104 mW.
+testbench's ``workload`` run, in which every bank reads in every cycle, so at
+937.5 MHz the macros alone draw 32 x 3.0 + 8 x 1.0 = 104 mW. Memory power
+scales with the clock, to 3.413 mW a wide macro and 1.138 mW a narrow one at
+1,066.7 MHz (118.3 mW in all), and each grade's drop is judged at 1.25 times
+its own full load.
 
 Gating and power targets
 ------------------------
@@ -421,7 +466,50 @@ clock gate, idle standard-cell power must be at most 15% of full load and
 quarter-load power at most 40%. Quarter load is one candidate every 16 cycles
 (``quarter``), idle is a drained block with its clock stopped (``idle``).
 No macro is enabled in an idle cycle, and a bank only when it is read. SLVT is
-used only where a path needs it, at most 25% of instances.
+used only where a path needs it, at most 25% of instances. The ratios hold at
+each grade's own clock. At the 7500 grade, standard-cell power at full load
+must also stay below release 1.0's 77.76 mW, so that the faster grade is
+bought with structure and targeted Vt rather than with upsizing.
+
+Speed grades
+------------
+
+Each grade's core period is one line of ``designs/grades.mk`` (1.0667 ns and
+0.9375 ns), and every figure that stands for one core period is derived
+from it. ``scripts/grades.py`` writes each grade's mode constraints, which
+set the period and the mode and then read the level's shared constraints,
+and each grade's design description; ``make grades-check`` fails when one of
+them is stale. Make passes the grade's period to the testbench, the
+gate-level power runs, flat timing and the reset check (``GRADE=7500`` or
+``8533``; the default is the layout grade). The sign-off configurations
+``ctr_part`` and ``ctr_top`` are the 7500 grade and ``ctr_part_8533`` and
+``ctr_top_8533`` the 8533 grade. They share everything but the limits, the
+design description and the mode constraints, and the top of each grade reads
+the partition's sign-off run of the same grade.
+
+One layout of each level serves both grades. It is synthesized and closed at
+937.5 ps, the faster grade, and signed off at both. The closure went in this
+order, each step judged at the clock stage or at sign-off timing on the paths
+that it targets (runs/2026-12-22-8533-closure.rst):
+
+- Adders. Synthesis sizes each sum's adder tree and carry network by the
+  time that it finds, and at release 1.1's period it built the partition's
+  sums of eight squares with a ripple end. Aimed at 90% of the 8533 period,
+  it builds them for speed, with majority-cell carries, and the partition
+  meets 937.5 ps with room. No setting selects a parallel-prefix end, and
+  synthesis did not choose one.
+- SLVT. Synthesis and the layout's setup repair choose SLVT cell by cell on
+  the paths that miss, and no unit is mapped to SLVT as a whole.
+- Register stage. Not needed: no timing report shows a path whose logic
+  depth cannot close, so the RTL and its latency stay as in release 1.1.
+- Layout. The partition's ECO repairs the scan inputs' hold against input
+  delays 20 ps earlier than the flow's reference register gives, since
+  sign-off's reference arrived that much earlier. At the top the router adds
+  no buffers against crosstalk, which no sign-off check reads, and the
+  clock and ECO stages remove buffers that drive nothing. The clock stage of
+  each level stops if a register on a port path lies more than 46.9 ps from
+  the level's mean arrival. The scan restitch keeps the logic that timing
+  repair hung on a scan output's port path on the net that it read.
 
 Test
 ----

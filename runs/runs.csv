@@ -53,3 +53,16 @@ release-2,ctr_part,sign-off,90.2,0,10.7,0,0,27149,3f9a8d4,7500
 release-2,ctr_top,sign-off,114.8,0,12.3,0,0,168940,3f9a8d4,7500
 start-8533,ctr_part,final,-39.0,-739.2,10.7,,,,3f9a8d4,8533
 start-8533,ctr_top,final,-14.4,-21.7,12.3,,,,3f9a8d4,8533
+8533-aim-full,ctr_part,clock,23.2,,10.1,,,,33599ae,8533
+8533-aim-full,ctr_part,final,52.9,,11.6,,,,33599ae,8533
+8533-aim-full,ctr_top,clock,32.5,,10.2,,,,33599ae,8533
+8533-aim-full,ctr_top,final,6.5,,12.2,,,,33599ae,8533
+8533-aim-90,ctr_part,clock,45.3,,10.0,,,,33599ae,8533
+8533-aim-90,ctr_part,final,73.1,,10.0,,,,33599ae,8533
+8533-aim-90,ctr_part,sign-off,77.3,0,-3.2,,,,33599ae,8533
+8533-aim-90,ctr_top,clock,26.9,,10.2,,,,33599ae,8533
+8533-aim-90,ctr_top,final,1.8,,9.0,,,,33599ae,8533
+8533-aim-90,ctr_top,sign-off,74.1,0,8.6,,,,33599ae,8533
+8533-noise-off,ctr_part,sign-off,77.3,0,5.3,,,,c4c43bd,8533
+8533-noise-off,ctr_top,clock,16.4,,10.1,,,,c4c43bd,8533
+8533-noise-off,ctr_top,final,56.1,,11.4,,,,c4c43bd,8533

@@ -6,18 +6,37 @@ ctr_part,bench_power_end_ns,13947.3
 ctr_part,bench_power_start_ns,11947.7
 ctr_part,bench_quarter_end_ns,13660.3
 ctr_part,bench_quarter_start_ns,11660.7
-ctr_part,cell_area_um2,3466.09
+ctr_part,cell_area_um2,3541.35
 ctr_part,core_area_um2,26422
 ctr_part,die_area_um2,27148.9
 ctr_part,excepted_endpoints,0
-ctr_part,exceptions,4
-ctr_part,hold_slack_ns,0.010679
+ctr_part,exceptions,2
+ctr_part,hold_slack_ns,0.004945
 ctr_part,period_ns,1.0667
-ctr_part,power_mw,33.6375
-ctr_part,setup_slack_ns,0.090218
-ctr_part,synth_cells,20865
+ctr_part,power_mw,33.7272
+ctr_part,setup_slack_ns,0.152631
+ctr_part,synth_cells,21661
 ctr_part,timed_endpoints,17268
-ctr_part,wire_length_um,249930
+ctr_part,wire_length_um,251235
+ctr_part_8533,bench_cycles_per_candidate,5.362
+ctr_part_8533,bench_idle_end_ns,11960
+ctr_part_8533,bench_idle_start_ns,10202.2
+ctr_part_8533,bench_power_end_ns,12261.1
+ctr_part_8533,bench_power_start_ns,10503.3
+ctr_part_8533,bench_quarter_end_ns,12008.7
+ctr_part_8533,bench_quarter_start_ns,10250.9
+ctr_part_8533,cell_area_um2,3541.35
+ctr_part_8533,core_area_um2,26422
+ctr_part_8533,die_area_um2,27148.9
+ctr_part_8533,excepted_endpoints,0
+ctr_part_8533,exceptions,2
+ctr_part_8533,hold_slack_ns,0.004945
+ctr_part_8533,period_ns,0.9375
+ctr_part_8533,power_mw,38.2198
+ctr_part_8533,setup_slack_ns,0.049884
+ctr_part_8533,synth_cells,21661
+ctr_part_8533,timed_endpoints,17268
+ctr_part_8533,wire_length_um,251235
 ctr_top,bench_cycles_per_candidate,5.362
 ctr_top,bench_idle_end_ns,13604.8
 ctr_top,bench_idle_start_ns,11605.2
@@ -38,3 +57,23 @@ ctr_top,setup_slack_ns,0.114839
 ctr_top,synth_cells,29299
 ctr_top,timed_endpoints,39088
 ctr_top,wire_length_um,788093
+ctr_top_8533,bench_cycles_per_candidate,5.362
+ctr_top_8533,bench_idle_end_ns,11960
+ctr_top_8533,bench_idle_start_ns,10202.2
+ctr_top_8533,bench_power_end_ns,12261.1
+ctr_top_8533,bench_power_start_ns,10503.3
+ctr_top_8533,bench_quarter_end_ns,12008.7
+ctr_top_8533,bench_quarter_start_ns,10250.9
+ctr_top_8533,cell_area_um2,6688.02
+ctr_top_8533,core_area_um2,55474.7
+ctr_top_8533,die_area_um2,168938
+ctr_top_8533,excepted_endpoints,184
+ctr_top_8533,exceptions,10
+ctr_top_8533,hold_slack_ns,0.010376
+ctr_top_8533,max_delays_ns,2.9375
+ctr_top_8533,period_ns,0.9375
+ctr_top_8533,power_mw,180.593
+ctr_top_8533,setup_slack_ns,0.076016
+ctr_top_8533,synth_cells,29262
+ctr_top_8533,timed_endpoints,39088
+ctr_top_8533,wire_length_um,763216
