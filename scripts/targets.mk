@@ -160,8 +160,7 @@ $(TARGET_DIR)/ctr_top.estimated.spef: $(BUILD)/ctr_top/$(TARGET_STAGE).def scrip
 
 # $(call power,corner,SAIF files,outputs,SPEF entries,log)
 define power
-mkdir -p $(TARGET_GRADE_DIR)
-PLATFORM_DIR=$(TARGET_PLATFORM) TOP=ctr_top CORNER=$(1) NETLISTS="$(TARGET_NETLISTS)" SAIFS="$(2)" \
+mkdir -p $(TARGET_GRADE_DIR) && PLATFORM_DIR=$(TARGET_PLATFORM) TOP=ctr_top CORNER=$(1) NETLISTS="$(TARGET_NETLISTS)" SAIFS="$(2)" \
   OUTPUTS="$(3)" SPEF="$(4)" PARASITICS_REPORT=$(TARGET_GRADE_DIR)/parasitics.txt SCOPE=ctr_activity/tb/dut \
   PERIOD_NS=$(TARGET_PERIOD) ANNOTATED_MIN=99 \
   timeout $(TARGET_POWER_WALL_S) sta -no_init -exit -threads 1 scripts/power.tcl > $(5) 2>&1 \
