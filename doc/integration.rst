@@ -58,9 +58,11 @@ and the views, which ``make signoff`` ensures.
    * - ``ctr_top_<mode>_<corner>.lib``
      - timing view, ``func`` and ``shift`` at ``ss``, ``tt`` and ``ff``
      - the top's view stage, one session a view
-   * - ``ctr_top_<mode>_<corner>.sdc``
-     - the constraints that go with the view of the same name, on ports only
-     - the same session as the view
+   * - ``ctr_top_<mode>_<corner>.sdc``, ``ctr_top_8533_<mode>_<corner>.sdc``
+     - the constraints that go with the view of the same mode and corner, on
+       ports only, for the 7500 grade (937.5 MHz) and the 8533 grade
+       (1,066.7 MHz)
+     - a session of the view stage for each grade
    * - ``ctr_top.v``, ``ctr_part.v``
      - the final netlists of both levels
      - the sign-off command's export of each final layout
@@ -70,9 +72,9 @@ and the views, which ``make signoff`` ensures.
    * - ``bumps.txt``
      - bump centres, one ``x y net`` a line, in um
      - the top's floorplan stage
-   * - ``power_figures.txt``
-     - the power figures below, one ``name value unit`` a line
-     - ``make targets`` on the final layouts
+   * - ``power_figures.txt``, ``power_figures_8533.txt``
+     - the power figures below for each grade, one ``name value unit`` a line
+     - ``make targets`` on the final layouts at each grade's clock
    * - ``manifest.txt``
      - the commit, whether the work tree was clean, and the sha256 of every
        other file
@@ -97,9 +99,15 @@ Timing views
 ------------
 
 The chip times Douc-CTR through one Liberty view for each mode and corner,
-read with the constraints of the same name and no other file of the block.
-``make views-top`` writes both in one session a mode and corner, from the
-final layout of the top, the sign-off extraction of the top and the
+read with the constraints of the same mode and corner for its grade and no
+other file of the block. The views serve both grades: they hold the block's
+arcs and checks, which do not depend on the clock's period, and were written
+from the layout grade's sign-off extraction. Only the constraints differ
+between the grades, in the core clock's period and in the bounds that stand
+for one core period.
+``make views-top`` writes a view and the layout grade's constraints in one
+session a mode and corner, and the other grade's constraints in a session
+of their own, from the final layout of the top, the sign-off extraction of the top and the
 partition's own view of the same corner. The views wait for the top's
 sign-off run and stop if that run read another layout or other partition
 views.
@@ -111,10 +119,12 @@ views.
      - views and constraints
      - clocks
    * - functional (``scan_en``, ``test_mode`` at 0)
-     - ``ctr_top_func_ss``, ``_tt``, ``_ff``
-     - ``core_clk`` (1066.7 ps) on ``clk``, ``tck`` (8 ns)
+     - views ``ctr_top_func_ss``, ``_tt``, ``_ff``; constraints of the same
+       names (7500 grade) and ``ctr_top_8533_func_ss``, ``_tt``, ``_ff``
+       (8533 grade)
+     - ``core_clk`` (1066.7 ps or 937.5 ps) on ``clk``, ``tck`` (8 ns)
    * - shift (``scan_en``, ``test_mode`` at 1)
-     - ``ctr_top_shift_ss``, ``_tt``, ``_ff``
+     - views ``ctr_top_shift_ss``, ``_tt``, ``_ff``; constraints likewise
      - ``scan_clk`` (8 ns) on ``clk``, ``tck`` (8 ns)
 
 The constraints hold the clocks with their uncertainty (28 ps setup, 8 ps
@@ -130,29 +140,33 @@ budget instead: the mean late arrival at the block's registers to every
 and partitions left out. Every corner therefore has its own constraints, and
 a file of another corner moves every budget by up to 196 ps.
 
-.. list-table:: Mean clock arrival at the registers, early and late (``make views-top``)
+.. list-table:: Mean clock arrival at the registers, early and late, and the bounds of each grade (``make views-top``)
    :header-rows: 1
 
    * - corner
      - ``core_clk``, ``scan_clk``
-     - ``tck``
-     - ``rst_n`` bound
+     - ``rst_n`` bound, 7500 grade
+     - ``rst_n`` bound, 8533 grade
      - ``trst_n`` bound
    * - SS
-     - 413.9 ps, 482.8 ps
-     - 54.6 ps, 63.7 ps
-     - 671.1 ps
-     - 1972.7 ps
+     - 423.6 ps, 493.3 ps
+     - 662.9 ps
+     - 533.7 ps
+     - 1974.6 ps
    * - TT
-     - 308.3 ps, 357.9 ps
-     - 41.9 ps, 48.6 ps
-     - 771.5 ps
-     - 1985.4 ps
+     - 314.5 ps, 364.7 ps
+     - 766.2 ps
+     - 637.0 ps
+     - 1987.5 ps
    * - FF
-     - 247.8 ps, 286.6 ps
-     - 34.6 ps, 40.0 ps
-     - 830.5 ps
-     - 1992.7 ps
+     - 252.4 ps, 291.5 ps
+     - 826.3 ps
+     - 697.1 ps
+     - 1994.9 ps
+
+The TAP/core crossings are bounded to one core period of the grade (1066.7 ps
+or 937.5 ps). The mean arrival of ``tck`` at its registers is 57.1 ps at SS,
+43.4 ps at TT and 35.6 ps at FF.
 
 Two points need care:
 
@@ -180,12 +194,14 @@ constraints, and compares the worst setup and hold slack through every port.
 They must agree within 10 ps. The tolerance covers three differences that a
 view can't avoid: table interpolation (outputs within 1.4 ps, since the 5 fF
 load falls between the first two points of the load tables), the two timers
-(the layout tool writes the view and OpenSTA times the netlist, most on the
-TAP's inputs, which no partition view touches: 9.3 ps on ``tms`` setup at
-SS), and the partitions' views inside the top's view, which reach the 64
-partition scan chains. On the release layout every one of the 579 timed ports
-is within 9.3 ps in all six views (``build/views_check/check.txt``), and no
-port is outside the tolerance.
+(the layout tool writes the view and OpenSTA times the netlist), and the
+partitions' views inside the top's view, which reach the 64 partition scan
+chains. On the release 1.2 layout, with the 8533 grade's constraints, every
+one of the 579 timed ports is within 8.1 ps in all six views (largest on
+``scan_out[39]`` setup at SS; ``build/views_check/check.txt``), and no port
+is outside the tolerance. The check runs at the layout grade only; the 7500
+grade's constraints differ from them in the period and the one-period
+bounds alone.
 
 ``make views-pessimism`` measures on the netlist what the views and their
 constraints leave out of the sign-off constraints. No exception of the block
@@ -196,11 +212,11 @@ port's slack is the driving cell that the integration constraints leave out
 on purpose, and the reference register. The sign-off command picks the
 register nearest the mean arrival at every corner at once. The delay cells
 ahead of the clock gates scale differently from buffers between SS and FF, so
-no register lies near the mean at both corners, and the one picked is 14.1 ps
-after the mean at SS. The integration constraints count from the mean
+no register lies near the mean at all corners, and the one picked is 11.2 ps
+from the mean at SS. The integration constraints count from the mean
 itself, as the port budgets are defined.
 
-.. list-table:: Sign-off slack less integration slack on the netlist, functional mode (``make views-pessimism``)
+.. list-table:: Sign-off slack less integration slack on the netlist, functional mode, 8533 grade (``make views-pessimism``)
    :header-rows: 1
 
    * - left out
@@ -209,12 +225,12 @@ itself, as the port budgets are defined.
      - FF setup, hold
    * - ``BUFx4_ASAP7_75t_R`` driving every input
      - every input
-     - -61.6 to -9.0 ps, +0.6 to +40.4 ps
-     - -20.4 to -3.7 ps, +0.6 to +15.9 ps
+     - -55.8 to +2.2 ps, -8.5 to +34.6 ps, with the reference register
+     - -27.0 to +4.8 ps, -4.2 to +22.0 ps, with the reference register
    * - reference register, as the mean arrival
      - every budgeted port
-     - within 14.1 ps, 11.0 ps
-     - within 3.3 ps, 2.8 ps
+     - within 11.2 ps, 9.6 ps
+     - within 4.8 ps, 4.3 ps
    * - ``rst_n`` and ``trst_n`` bounds without latency
      - ``rst_n``, ``trst_n``
      - 0.0 ps
@@ -233,19 +249,22 @@ than sign-off by that much, which the chip's own driver makes up. The
 driving cell costs the long ingress nets most. In shift mode the driving
 cell weighs the same, but the reference register that the sign-off
 command's arrival procedure picks in OpenSTA is one of the 30 that it still
-clocks with ``test_mode`` held, so the reference row becomes 2.9 ps setup
-and 13.0 ps hold at SS and 18.9 ps and 21.5 ps at FF. That says nothing
+clocks with ``test_mode`` held, so the reference row becomes 2.5 ps setup
+and 9.4 ps hold at SS and 9.0 ps and 13.4 ps at FF. That says nothing
 about the views.
 
 Clocks and resets
 -----------------
 
-- ``clk`` carries ``core_clk`` (1066.7 ps) in functional mode and
-  ``scan_clk`` (8 ns) in shift mode. The root clock gate sits at the die
+- ``clk`` carries ``core_clk`` in functional mode, 1066.7 ps at the 7500
+  grade and 937.5 ps at the 8533 grade, and ``scan_clk`` (8 ns) in shift
+  mode. The root clock gate sits at the die
   centre, and the insertion delay, as the mean arrival at the block's
-  registers, is 448.3 ps at SS, 333.1 ps at TT and 267.2 ps at FF (view
-  stage logs). Global skew over both levels is 41.1 ps at SS and 39.2 ps at
-  FF (``make flat-timing``), against a limit of 100 ps.
+  registers, is 458.4 ps at SS, 339.6 ps at TT and 271.9 ps at FF (view
+  stage logs). Global skew over both levels is 56.2 ps at SS and 44.6 ps at
+  FF (``make flat-timing``), against a limit of 100 ps. The registers on
+  port paths lie within 18.6 ps of their level's mean arrival, against
+  46.9 ps at both grades.
 - Each of the 40 memories is clocked through a clock gate of its own,
   enabled only in the cycles in which the memory is read or written (lookup,
   configuration and memory test). The gate is part of the clock tree: it
@@ -253,7 +272,7 @@ Clocks and resets
   drives the pin, so each memory's clock lands within 20 ps of the mean
   arrival of the registers that it exchanges data with.
 - ``tck`` (at most 125 MHz) is asynchronous to ``clk``, with an insertion
-  delay of 59.1 ps at SS.
+  delay of 57.1 ps at SS.
 - ``rst_n`` and ``trst_n`` may change at any time. Each is synchronized
   inside, and each reaches its synchronizer within the bound in the table
   above.
@@ -275,8 +294,11 @@ Port budgets
    * - ``scan_*``
      - 25% of the mode's clock
 
-The budgets count from the mean clock arrival at the block's registers.
-Every input pin drives one buffer and then a flop.
+The stream ports' budgets are the same at both grades, so the block's own
+share of those paths is 646.7 ps in and 691.7 ps out at the 7500 grade and
+517.5 ps and 562.5 ps at the 8533 grade. The budgets count from the mean
+clock arrival at the block's registers. Every input pin drives one buffer
+and then a flop.
 
 Test
 ----
@@ -302,16 +324,27 @@ Full load is back-to-back candidates with every bank reading in every cycle
 (the testbench's ``workload`` run), quarter load one candidate every 16
 cycles, and idle a drained block with its clock stopped. Power is taken at TT
 from the gate-level runs of the final netlists with the sign-off parasitics
-of both levels. Current is taken at 1.25 times full load and the TT supply,
+of both levels, each grade at its own clock, so every power figure belongs to
+one grade. Current is taken at 1.25 times the grade's full load and the TT
+supply,
 shared evenly over the bumps of each rail. The drop is the sign-off
 command's static analysis of each level, which holds 1.9% for the top and
 0.5% for each partition, 2.4% at full load, which is the 3% budget at 1.25
 times full load. The top's sign-off run takes less power for the whole block
 (its figure ``power_mw``) than 1.25 times full load, so the table scales both
 levels' sign-off drops by the ratio of the two, since static drop is linear
-in current.
+in current. The memories' power in the sign-off runs is 3.0 and 1.0 mW a
+macro at the 7500 grade and 3.413 and 1.138 mW at the 8533 grade. The 8533
+grade draws the most: 10.2 mA a bump at 1.25 times full load, against
+9.0 mA at the 7500 grade.
+
+The 7500 grade, at 937.5 MHz:
 
 .. include:: power_figures.rst
+
+The 8533 grade, at 1,066.7 MHz:
+
+.. include:: power_figures_8533.rst
 
 The memories have typical views only, so their power and leakage are
 estimates. Their Liberty counts power per clock edge, read or not, so each

@@ -40,10 +40,17 @@ the final layout of the run.
      - +16.4 / +56.1 ps
      - part +77.3 / +5.3 ps
    * - 4
-     - run 3 with the scan restitch mended (commit ``4b1a27c``)
+     - run 3 with the scan restitch mended (commit ``e48bb63``)
      - +32.2 / +44.0 ps
      - +13.3 / +43.7 ps
-     - see runs/2026-12-22-release-1.2.rst
+     - top hold -2.2 ps at FF on two ingress ports; power and drop stopped
+   * - 5
+     - run 4 with port buffer names mended (commit ``db6b9c1``), the final
+       layouts
+     - +32.2 / +44.0 ps
+     - +13.3 / +66.4 ps
+     - part +49.9 / +4.9 ps, top +76.0 / +10.4 ps (SIGNOFF PASS at the
+       8533 grade)
 
 Step 1: the adders' structure in synthesis
 ------------------------------------------
@@ -145,6 +152,78 @@ Step 4: layout
   buffer's old input net. The final partition of run 4 is proved equal to its
   RTL.
 
+- Port buffer names. The top's ECO puts a buffer on an input port whose net
+  reaches logic. In run 4 two such ports were bus bits, and the buffers'
+  names carried their brackets (``s_axis_tdata[168]_port11520``). Sign-off's
+  extraction writes such names escaped, so it annotated no parasitics on
+  those nets. Its power and drop analysis stopped (``the parasitics do not
+  fit the layout``), and hold on the two ports came out 2.2 ps short at FF,
+  where the flow read +7.8 ps. A margin of 20 ps on the ingress ports' hold
+  did not cure it (+1.6 ps, and 542 more hold buffers at the top, over the
+  whole block's budget), since the flow did not see the cause. The buffers
+  now take the port's name with the brackets replaced, and run 5 passes hold
+  at +10.4 ps at the top.
+- Memory. The first run of both tops' sign-off side by side stopped the 7500
+  grade's run for want of memory (17.6 GB in its main process). ``make
+  signoff`` now runs the tops one after the other.
+
+Buffers at the top
+------------------
+
+The top's hold and repair buffers by the path they serve (``make
+buffer-classes``; hold / repair), release 1.1 against the final layout of
+release 1.2. The repair buffers that the router's noise cures had added
+served no limit of sign-off; with the cures off, every class but the
+partition boundary's shrank.
+
+.. list-table::
+   :header-rows: 1
+
+   * - class
+     - release 1.1
+     - release 1.2
+   * - scan enable tree
+     - 0 / 632
+     - 3 / 360
+   * - test mode tree
+     - 0 / 70
+     - 0 / 27
+   * - reset tree
+     - 2 / 71
+     - 2 / 39
+   * - scan input within a chain
+     - 1,163 / 1,566
+     - 1,205 / 206
+   * - chain head or tail at a port
+     - 63 / 701
+     - 59 / 353
+   * - ingress port
+     - 422 / 601
+     - 365 / 323
+   * - egress port
+     - 1 / 89
+     - 0 / 36
+   * - partition boundary
+     - 245 / 319
+     - 0 / 415
+   * - TAP
+     - 0 / 29
+     - 0 / 23
+   * - memory pin
+     - 333 / 871
+     - 300 / 173
+   * - register to register
+     - 785 / 5,897
+     - 843 / 2,092
+   * - **total**
+     - 3,014 / 10,846
+     - 2,777 / 4,047
+
+In the whole block the hold buffers are 6,165 (budget 6,413) and the placed
+cells 134,567 (limit 145,000). The partition holds 847 hold buffers
+(budget 1,213), against 704 in release 1.1: its egress ports now need 207,
+where release 1.1 needed none.
+
 Not checked
 -----------
 
@@ -153,3 +232,4 @@ Not checked
 - Runs 2 and 3 were built before the restitch was mended, so their netlists
   were not equal to the RTL; their timing figures are kept only as the
   comparison of the settings.
+- The cause of the partition's new egress hold buffers was not studied.

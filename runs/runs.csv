@@ -66,3 +66,6 @@ start-8533,ctr_top,final,-14.4,-21.7,12.3,,,,3f9a8d4,8533
 8533-noise-off,ctr_part,sign-off,77.3,0,5.3,,,,c4c43bd,8533
 8533-noise-off,ctr_top,clock,16.4,,10.1,,,,c4c43bd,8533
 8533-noise-off,ctr_top,final,56.1,,11.4,,,,c4c43bd,8533
+8533-final,ctr_part,sign-off,49.9,0,4.9,0,0,27149,db6b9c1,8533
+8533-final,ctr_part,sign-off,152.6,0,4.9,0,0,27149,db6b9c1,7500
+8533-final,ctr_top,sign-off,76.0,0,10.4,0,0,168938,db6b9c1,8533
