@@ -44,19 +44,19 @@ ctr_top,bench_power_end_ns,13947.3
 ctr_top,bench_power_start_ns,11947.7
 ctr_top,bench_quarter_end_ns,13660.3
 ctr_top,bench_quarter_start_ns,11660.7
-ctr_top,cell_area_um2,7126.92
+ctr_top,cell_area_um2,6688.02
 ctr_top,core_area_um2,55474.7
 ctr_top,die_area_um2,168938
 ctr_top,excepted_endpoints,184
-ctr_top,exceptions,12
-ctr_top,hold_slack_ns,0.012293
+ctr_top,exceptions,10
+ctr_top,hold_slack_ns,0.010376
 ctr_top,max_delays_ns,3.0667
 ctr_top,period_ns,1.0667
-ctr_top,power_mw,159.095
-ctr_top,setup_slack_ns,0.114839
-ctr_top,synth_cells,29299
+ctr_top,power_mw,159.407
+ctr_top,setup_slack_ns,0.205216
+ctr_top,synth_cells,29262
 ctr_top,timed_endpoints,39088
-ctr_top,wire_length_um,788093
+ctr_top,wire_length_um,763216
 ctr_top_8533,bench_cycles_per_candidate,5.362
 ctr_top_8533,bench_idle_end_ns,11960
 ctr_top_8533,bench_idle_start_ns,10202.2
