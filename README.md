@@ -61,7 +61,7 @@ load (doc/integration.rst).
 |---|---|---|---|
 | `ctr_part` sign-off | SIGNOFF PASS | PASS, 28 checks | `signoff-part` |
 | `ctr_part` setup at SS, hold at FF | at least +45 ps, not negative | +152.6 ps, +4.9 ps | same |
-| `ctr_part` static drop | 0.5% | 0.23% at sign-off, 0.29% at 1.25 times full load | same, `targets` |
+| `ctr_part` static drop | 0.5% | 0.23% at sign-off, 0.33% at 1.25 times full load | same, `targets` |
 | `ctr_top` sign-off | SIGNOFF PASS | PASS, 30 checks | `signoff-top` |
 | `ctr_top` setup at SS, hold at FF | at least +45 ps, not negative | +205.2 ps, +10.4 ps | same |
 | `ctr_top` static drop at the bumps | 1.9% | 0.91% at sign-off, 1.29% at 1.25 times full load | same, `targets` |
