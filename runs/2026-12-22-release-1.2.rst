@@ -117,7 +117,8 @@ sign-off runs ran one after the other.
      - not timed
      -
    * - ``make handoff-check``
-     - see below
+     - ``HANDOFF-CHECK PASS``: the views timed with both grades'
+       constraints, both grades' power tables
      - not timed
      -
 
@@ -177,6 +178,9 @@ TAP/core crossings at 937.5 ps (the top's sign-off figure
 outside (60% of 937.5 ps); scan ports at 234.4 ps in functional mode. In
 the integration constraints at SS the ``rst_n`` bound is 533.7 ps at the
 8533 grade and 662.9 ps at the 7500 grade.
+
+CI (``.ci/run`` in a fresh clone, empty home) passed 12 of 12 steps on
+``b50a83a``, whose scripts equal the release commit's.
 
 Not checked
 -----------
