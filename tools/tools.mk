@@ -77,3 +77,19 @@ poppy sim -f $(2)/files.f --top $(1) --timescale 1ns/1ps --threads $(SIM_THREADS
   --build-threads $(SIM_THREADS) $(3) > $(2)/sim.log 2>&1 \
   || { grep -v '^ *Time:' $(2)/sim.log | head -10; tail -3 $(2)/sim.log; exit 1; }
 endef
+
+# CROSSTALK
+# One session times a level in one mode at one corner, with the router's
+# coupling factor at 1 and then at 2.
+CROSSTALK_THREADS := 4
+
+# $(call crosstalk,level,database,parasitics,constraints,mode,corner,folder,partition view,crossings)
+# The crossing list is given to one session of each level, which then also
+# writes the layout reports.
+define crosstalk
+rm -rf $(7) && mkdir -p $(7)
+LEVEL=$(1) LAYOUT_DB=$(2) SPEF=$(3) SDC=$(4) MODE=$(5) CORNER=$(6) OUT_DIR=$(7) PARTITION_VIEW=$(8) \
+  CROSSINGS=$(9) LAYOUT_REPORTS=$(if $(9),1,0) COUPLINGS="1 2" THREADS=$(CROSSTALK_THREADS) \
+  PLATFORM_DIR=$(PLATFORM_DIR) $(PNR) tools/crosstalk.tcl > $(7)/run.log 2>&1 || { tail -20 $(7)/run.log; exit 1; }
+grep -h "^crosstalk .* coupling" $(7)/run.log
+endef
