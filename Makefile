@@ -28,6 +28,7 @@ BENCH_PERIOD := $(PERIOD_NS)
 -include flow/flow.mk
 include scripts/targets.mk
 include scripts/clock_checks.mk
+include scripts/crosstalk.mk
 
 # SOURCES
 PKG := rtl/ctr_pkg.sv
