@@ -253,6 +253,10 @@ proc neighbour_text {neighbours count} {
   return [join $parts ,]
 }
 
+proc scan_data_end {mode name} {
+  return [expr {$mode eq "func" && ([string match */SI $name] || [string match scan_out* $name])}]
+}
+
 # ANALYSES
 # The same session times each coupling factor in turn, so that nothing but
 # the factor differs between them.
@@ -267,8 +271,9 @@ foreach coupling $couplings {
 
   # SUMMARY
   # In functional mode scan_en holds every scan flop on its D input, so a
-  # scan data pin (SI) reads nothing there. Those ends are judged in shift
-  # mode, where the chains run, and listed apart in functional mode.
+  # scan data pin (SI) reads nothing there, and no one reads the scan
+  # outputs. Those ends are judged in shift mode, where the chains run, and
+  # listed apart in functional mode.
   set worst ""
   set total 0.0
   set failing [dict create]
@@ -278,7 +283,7 @@ foreach coupling $couplings {
                  -endpoint_path_count 1] {
     set name [get_full_name [get_property $end endpoint]]
     set slack [expr {[$end slack] * 1e12}]
-    if {$timing_mode eq "func" && [string match */SI $name]} {
+    if {[scan_data_end $timing_mode $name]} {
       if {$scan_worst eq "" || $slack < $scan_worst} {
         set scan_worst $slack
       }
@@ -319,7 +324,16 @@ foreach coupling $couplings {
     $level $check $coupling $worst $total [dict size $failing]]
 
   # WORST PATHS
-  set ends [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 5 -endpoint_path_count 1]
+  set ends {}
+  foreach end [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 20000 -endpoint_path_count 1] {
+    if {[scan_data_end $timing_mode [get_full_name [get_property $end endpoint]]]} {
+      continue
+    }
+    lappend ends $end
+    if {[llength $ends] == 5} {
+      break
+    }
+  }
   set ends [lrange [lsort -command {apply {{a b} {expr {[$a slack] < [$b slack] ? -1 : 1}}}} $ends] 0 4]
   set report $folder/paths.txt
   close [open $report w]

@@ -57,8 +57,8 @@ endef
 # LAYOUT
 PNR := laypnr -no_init -no_splash -exit
 PNR_VERSION := $(shell laypnr -version 2>/dev/null)
-# Settings of the router's own, read by the top's floorplan stage.
-PNR_TOP_SETTINGS := tools/layout_top.tcl
+# The router's own timing settings, which every layout stage reads.
+PNR_SETTINGS := tools/layout_settings.tcl
 
 # $(call layout_netlist,database,netlist)
 layout_netlist = LAYOUT_DB=$(1) LAYOUT_NETLIST=$(2) $(PNR) tools/write_netlist.tcl > $(2).log 2>&1 \
