@@ -221,11 +221,18 @@ flat-timing:
 
 # PLACED SIZE
 # Cells of each level by kind, and of the whole block with four partitions.
+# The table is printed even when a ceiling fails.
 .PHONY: cell-counts buffer-classes
 cell-counts:
 	@mkdir -p $(BUILD)
-	python3 scripts/cell_counts.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def > $(BUILD)/cell_counts.txt
-	@cat $(BUILD)/cell_counts.txt
+	@python3 scripts/cell_counts.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def --pending signoff/pending \
+	  > $(BUILD)/cell_counts.txt; status=$$?; cat $(BUILD)/cell_counts.txt; exit $$status
+
+# The spare groups' places and cells for the integration notes, generated
+# from the final layouts and committed.
+.PHONY: spare-groups
+spare-groups:
+	python3 scripts/spare_groups.py --part $(PART_DIR)/final.def --top $(TOP_DIR)/final.def > doc/spare_groups.rst
 
 # Hold, repair and clock delay buffers of the final layouts by the path each
 # one serves.

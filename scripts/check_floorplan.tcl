@@ -483,11 +483,18 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 }
 set scan_flops 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr scan_flops
-    if {![dict exists $on_chain [$inst getName]]} {
-      fault "scan flop [$inst getName] is on no chain"
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[is_spare $inst]} {
+    if {[dict exists $on_chain [$inst getName]]} {
+      fault "spare flop [$inst getName] is on chain [dict get $on_chain [$inst getName]]"
     }
+    continue
+  }
+  incr scan_flops
+  if {![dict exists $on_chain [$inst getName]]} {
+    fault "scan flop [$inst getName] is on no chain"
   }
 }
 note "$scan_flops scan flops, chain lengths [lsort -integer -unique $lengths]"
@@ -517,6 +524,70 @@ if {[llength $all_lengths] > 0} {
   }
   if {$longest > $chain_balance * $shortest} {
     fault "chains of $shortest to $longest flops are not within 10%"
+  }
+}
+
+# SPARE GROUPS
+# The centre of every register must lie within the limit of a group's centre.
+# A spare's inputs stay on its group's tie nets and its outputs open.
+puts "spare groups"
+set spare_limit 50.0
+set members [dict create]
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_(g\d+)_} [$inst getName] -> group]} {
+    continue
+  }
+  if {![$inst isPlaced]} {
+    fault "spare [$inst getName] is not placed"
+    continue
+  }
+  dict lappend members $group $inst
+  set tie [string match TIE* [[$inst getMaster] getName]]
+  foreach term [$inst getITerms] {
+    if {[$term isInputSignal]} {
+      set net [$term getNet]
+      if {$net eq "NULL" || [$net getName] ni [list spare_${group}_low spare_${group}_high]} {
+        fault "spare [$inst getName]/[[$term getMTerm] getName] is not on a tie net of $group"
+      }
+    } elseif {[$term isOutputSignal] && !$tie && [$term getNet] ne "NULL"} {
+      fault "spare [$inst getName]/[[$term getMTerm] getName] drives [[$term getNet] getName]"
+    }
+  }
+}
+set centres {}
+dict for {group insts} $members {
+  if {[llength $insts] != [spare_group_size]} {
+    fault "spare group $group holds [llength $insts] cells, not [spare_group_size]"
+  }
+  lappend centres [lmap value [spare_centre $insts] {um $value}]
+}
+set registers 0
+set worst -1.0
+set worst_name ""
+foreach inst [$block getInsts] {
+  if {![regexp {^(DFF|SDF)} [[$inst getMaster] getName]] || [is_spare $inst]} {
+    continue
+  }
+  incr registers
+  set box [$inst getBBox]
+  set x [um [expr {([$box xMin] + [$box xMax]) / 2.0}]]
+  set y [um [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+  set nearest inf
+  foreach centre $centres {
+    set nearest [expr {min($nearest, hypot($x - [lindex $centre 0], $y - [lindex $centre 1]))}]
+  }
+  if {$nearest > $worst} {
+    set worst $nearest
+    set worst_name [$inst getName]
+  }
+}
+if {[dict size $members] == 0 || $registers == 0} {
+  fault "[dict size $members] spare groups and $registers registers found"
+} else {
+  note [format "%d groups, %d registers, worst %.2f um at %s (limit %.0f)" \
+          [dict size $members] $registers $worst $worst_name $spare_limit]
+  if {$worst > $spare_limit} {
+    fault [format "register %s lies %.2f um from the nearest spare group, over %.0f" $worst_name $worst $spare_limit]
   }
 }
 

@@ -51,10 +51,14 @@ def main():
         if len(clock_pins) != 1 or clock_pins[0] not in pins:
             netlist.fail(f"flop {path} has no connected clock pin")
         source = clock_source(pins[clock_pins[0]], drivers, flat, cells)
-        count = totals.setdefault(level, [0, 0])
+        # flops, gated flops, spare flops, gated spare flops
+        count = totals.setdefault(level, [0, 0, 0, 0])
+        spare = path.rsplit("/", 1)[-1].startswith("spare_")
         count[0] += 1
+        count[2] += spare
         if source == "gate":
             count[1] += 1
+            count[3] += spare
         else:
             ungated.append(f"{path} {name} {source}")
 
@@ -66,15 +70,18 @@ def main():
 
     # FIGURES
     # Each level counts its own flops in every copy, and the gates above it.
+    # The spare flops' clocks are tied, so they count as ungated; the share
+    # is judged with and without them.
     status = 0
     rows = sorted(totals.items(), key=lambda item: item[0] != options.top)
-    rows.append(("design", [sum(c[0] for c in totals.values()), sum(c[1] for c in totals.values())]))
-    for level, (flops, gated) in rows:
-        share = 100.0 * gated / flops
-        verdict = "PASS" if share >= options.limit else "FAIL"
-        if verdict == "FAIL":
-            status = 1
-        print(f"{verdict} gated flops {level} {share:.2f}% ({gated} of {flops}), limit >= {options.limit:g}%")
+    rows.append(("design", [sum(c[index] for c in totals.values()) for index in range(4)]))
+    for level, (flops, gated, spares, spare_gated) in rows:
+        for label, count, on in (("", flops, gated), (" without spares", flops - spares, gated - spare_gated)):
+            share = 100.0 * on / count
+            verdict = "PASS" if share >= options.limit else "FAIL"
+            if verdict == "FAIL":
+                status = 1
+            print(f"{verdict} gated flops {level}{label} {share:.2f}% ({on} of {count}), limit >= {options.limit:g}%")
     return status
 
 

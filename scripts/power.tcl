@@ -191,12 +191,37 @@ foreach saif $saifs output $outputs {
   }
   set cells [expr {[dict get $totals Total] - [dict get $totals Macro] - [dict get $totals Pad]}]
   set cell_leakage [expr {[dict get $leakages Total] - [dict get $leakages Macro] - [dict get $leakages Pad]}]
+
+  # SPARES
+  # The spare cells serve no function, so their share is given apart.
+  set spares [get_cells -hierarchical -quiet spare_*]
+  if {[llength $spares] == 0} {
+    stop "no spare cells in the design"
+  }
+  report_power -instances $spares -digits 6 > $output.spares
+  set spare_total 0.0
+  set spare_leakage 0.0
+  set rows 0
+  foreach line [split [read_text $output.spares] "\n"] {
+    if {[regexp {^\s*(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*$} $line -> internal switching leakage sum name]
+        && [string is double -strict $sum] && [string is double -strict $leakage]} {
+      set spare_total [expr {$spare_total + $sum}]
+      set spare_leakage [expr {$spare_leakage + $leakage}]
+      incr rows
+    }
+  }
+  if {$rows != [llength $spares]} {
+    stop "$rows rows in the spare cells' power report for [llength $spares] spare cells"
+  }
+
   set file [open $output w]
   puts $file [format "standard_cell_w %.6e" $cells]
   puts $file [format "total_w %.6e" [dict get $totals Total]]
   puts $file [format "macro_w %.6e" [dict get $totals Macro]]
   puts $file [format "standard_cell_leakage_w %.6e" $cell_leakage]
   puts $file [format "macro_leakage_w %.6e" [dict get $leakages Macro]]
+  puts $file [format "spare_w %.6e" $spare_total]
+  puts $file [format "spare_leakage_w %.6e" $spare_leakage]
   puts $file [format "annotated_pct %.2f" $share]
   close $file
   puts [format "standard-cell power %.4f mW, macros %.4f mW, %s at %s" \

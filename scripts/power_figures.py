@@ -4,7 +4,8 @@ import re
 
 import netlist
 
-POWER_KEYS = ("standard_cell_w", "macro_w", "standard_cell_leakage_w", "macro_leakage_w")
+POWER_KEYS = ("standard_cell_w", "macro_w", "standard_cell_leakage_w", "macro_leakage_w", "spare_w",
+              "spare_leakage_w")
 RAILS = ("VDD", "VSS")
 
 
@@ -122,9 +123,12 @@ def main():
     for window, power in windows.items():
         figures.append((f"cells_{window}", power["standard_cell_w"] * 1e3, "mW"))
         figures.append((f"macros_{window}", power["macro_w"] * 1e3, "mW"))
+        figures.append((f"cells_{window}_without_spares", (power["standard_cell_w"] - power["spare_w"]) * 1e3, "mW"))
     for corner in ("SS", "TT", "FF"):
         figures.append((f"cells_leakage_{corner}", corners[corner]["standard_cell_leakage_w"] * 1e3, "mW"))
         figures.append((f"macros_leakage_{corner}", corners[corner]["macro_leakage_w"] * 1e3, "mW"))
+        figures.append((f"cells_leakage_{corner}_without_spares",
+                        (corners[corner]["standard_cell_leakage_w"] - corners[corner]["spare_leakage_w"]) * 1e3, "mW"))
 
     # CURRENTS
     full = windows["full_load"]["standard_cell_w"] + windows["full_load"]["macro_w"]

@@ -132,18 +132,28 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # EVERY SCAN FLOP ON A CHAIN
+# Spare flops, whose names start with spare_, stay off the chains.
 set flops 0
+set spares 0
 foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    incr flops
-    if {![dict exists $placed [$inst getName]]} {
-      fault "[$inst getName] is on no chain"
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {[string match spare_* [$inst getName]]} {
+    incr spares
+    if {[dict exists $placed [$inst getName]]} {
+      fault "spare [$inst getName] is on chain [dict get $placed [$inst getName]]"
     }
+    continue
+  }
+  incr flops
+  if {![dict exists $placed [$inst getName]]} {
+    fault "[$inst getName] is on no chain"
   }
 }
 
 if {$chains > 0} {
-  puts "scan chains: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] stages, $flops scan flops of the block's own"
+  puts "scan chains: $chains chains of [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] stages, $flops scan flops of the block's own, $spares spare scan flops off the chains"
 }
 if {$faults > 0} {
   puts "scan chains: $faults faults"
