@@ -8,9 +8,9 @@ OPENROAD := openroad -no_init -exit
 # netlists.
 PDK_ROOT ?= /opt/pdk
 CELL_NETLISTS := $(sort $(wildcard $(PDK_ROOT)/asap7/netlist/asap7sc7p5t_28_*.cdl))
-LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) CELL_NETLISTS="$(CELL_NETLISTS)" \
+LAYOUT_ENV := PLATFORM_DIR=$(PLATFORM_DIR) FLOW_THREADS=$(FLOW_THREADS) CELL_NETLISTS="$(CELL_NETLISTS)" ROUTER_SETTINGS=$(PNR_SETTINGS) \
   PORT_REGISTER_LIMIT_PS=$(PORT_REGISTER_LIMIT_PS)
-FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl)))
+FLOW_LIB := $(filter-out flow/lib/picture.tcl,$(sort $(wildcard flow/lib/*.tcl))) $(PNR_SETTINGS)
 
 PART_DIR := $(BUILD)/ctr_part
 TOP_DIR := $(BUILD)/ctr_top
@@ -19,7 +19,7 @@ TOP_NETLIST := $(TOP_DIR)/synth/ctr_top.v
 PART_FLOW_SDC := constraints/ctr_part$(LAYOUT_SUFFIX)_func.sdc
 TOP_FLOW_SDC := constraints/ctr_top$(LAYOUT_SUFFIX)_func.sdc
 PART_ENV := $(LAYOUT_ENV) NETLIST=$(PART_NETLIST) SDC=$(PART_FLOW_SDC)
-TOP_ENV := $(LAYOUT_ENV) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC) ROUTER_SETTINGS=$(PNR_TOP_SETTINGS)
+TOP_ENV := $(LAYOUT_ENV) NETLIST=$(TOP_NETLIST) SDC=$(TOP_FLOW_SDC)
 
 .PHONY: place place-part place-top floorplan-part floorplan-top abstract-part \
         ci-place check-floorplan check-floorplan-part check-floorplan-top pictures
@@ -63,11 +63,11 @@ $(PART_DIR)/abstract/ctr_part.lib: $(PART_DIR)/abstract.sha256 $(PART_DIR)/place
 # TOP
 # The top is laid out on the partition's final views once they exist, and on
 # the early abstract of the placed partition until then.
-TOP_FLOW_LIB := flow/ctr_top/setup.tcl flow/ctr_top/partition.tcl flow/ctr_top/skew.tcl
+TOP_FLOW_LIB := flow/ctr_top/setup.tcl flow/ctr_top/partition.tcl flow/ctr_top/skew.tcl flow/ctr_top/crossings.tcl
 TOP_PART_VIEWS = $(wildcard $(PART_DIR)/views/ctr_part.lef $(PART_DIR)/views/ctr_part_*.lib)
 
 $(TOP_DIR)/floorplan.sha256: $(TOP_NETLIST) $(PART_DIR)/abstract/ctr_part.lib FORCE
-	$(call stamp,$@,$(PNR_VERSION) $(FLOW_THREADS) $(PLATFORM_DIR) $(TOP_FLOW_SDC),$(TOP_NETLIST) $(TOP_SDC) $(PART_DIR)/abstract/ctr_part.lef $(PART_DIR)/abstract/ctr_part.lib $(TOP_PART_VIEWS) $(FLOW_LIB) $(TOP_FLOW_LIB) $(PNR_TOP_SETTINGS) flow/ctr_top/floorplan.tcl)
+	$(call stamp,$@,$(PNR_VERSION) $(FLOW_THREADS) $(PLATFORM_DIR) $(TOP_FLOW_SDC),$(TOP_NETLIST) $(TOP_SDC) $(PART_DIR)/abstract/ctr_part.lef $(PART_DIR)/abstract/ctr_part.lib $(TOP_PART_VIEWS) $(FLOW_LIB) $(TOP_FLOW_LIB) flow/ctr_top/floorplan.tcl)
 
 $(TOP_DIR)/scan_swap.odb: $(TOP_DIR)/floorplan.sha256
 	$(call layout,flow/ctr_top/floorplan.tcl,$(TOP_ENV),$(TOP_DIR)/floorplan.log)
@@ -144,7 +144,7 @@ gds-part: $(PART_VIEWS)/ctr_part.gds
 # $(call part_stage,script,log)
 define part_stage
 $(call layout,$(1),$(PART_BACK_ENV),$(2))
-grep -h "^timing \|^route markers\|^eco: " $(2) || true
+grep -h "^timing \|^crosstalk \|^route markers\|^eco: " $(2) || true
 endef
 
 $(PART_DIR)/clock.sha256: $(PART_DIR)/place.sha256 FORCE
@@ -234,7 +234,7 @@ $(TOP_DIR)/eco.sha256: $(TOP_DIR)/route.sha256 FORCE
 
 $(TOP_DIR)/eco.done: $(TOP_DIR)/eco.sha256 $(TOP_DIR)/route.done
 	$(call layout,flow/ctr_top/eco.tcl,$(TOP_ENV),$(TOP_DIR)/eco.log)
-	grep -h "^eco: \|^global skew \|^timing \|^route markers" $(TOP_DIR)/eco.log
+	grep -h "^eco: \|^global skew \|^timing \|^crosstalk \|^route markers" $(TOP_DIR)/eco.log
 	touch $@
 
 # The GDS is merged in KLayout from the final DEF, the cells' GDS and the

@@ -196,7 +196,7 @@ foreach partition $partitions {
 # Each memory's clock pin must arrive within memory_limit of the mean arrival
 # of its partner registers, those that launch its inputs and capture its
 # outputs.
-set memory_limit 20.0
+set memory_limit 16.0
 set memory_failed 0
 set memory_worst 0.0
 set memory_worst_name ""

@@ -120,6 +120,11 @@ for grade in 8533 7500; do
   start flat-timing-$grade make flat-timing GRADE=$grade
 done
 join_steps
+# Crosstalk on the sign-off extraction, one grade after the other, since each
+# runs three sessions side by side.
+for grade in 8533 7500; do
+  step crosstalk-$grade make crosstalk GRADE=$grade
+done
 # Gating and threshold voltages are figures of the netlists alone, so they
 # are judged once.
 start targets-8533 make targets TARGET_STAGE=final GRADE=8533 \

@@ -4,6 +4,7 @@ source flow/ctr_part/setup.tcl
 # counted into every arc.
 set timing_view 1
 open_stage placed $::env(SDC)
+plain_timing
 
 # EARLY ABSTRACT
 file mkdir $build_dir/abstract

@@ -1,5 +1,6 @@
 source flow/ctr_part/setup.tcl
 open_corners placed $::env(SDC) $corners
+crosstalk_timing
 
 # CLOCK TREE
 # The estimate for clock wires follows M5, which the trunks use, in place of
@@ -16,6 +17,7 @@ check_placement
 # ingress registers and memory clocks
 set clock_tree_built 1
 read_constraints $::env(SDC)
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
@@ -46,12 +48,13 @@ save_stage clock_tree
 # TIMING REPAIR
 # The port budgets count from the mean register arrival once the tree stands.
 read_constraints $::env(SDC)
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_table_hold $hold_margin
 detailed_placement
 check_placement
 

@@ -5,6 +5,8 @@ source flow/lib/floorplan.tcl
 source flow/lib/corners.tcl
 source flow/lib/abstract.tcl
 source flow/lib/memory_clock.tcl
+source flow/lib/spares.tcl
+source flow/lib/noise.tcl
 
 set design ctr_part
 set build_dir build/ctr_part
@@ -41,6 +43,13 @@ set routing_layers M2-M6
 set clock_layers M5-M6                ;# trunks on the low-resistance layers
 set place_density 0.62
 
+# SPARES
+# At most 44 um across and 70 um up, the grid puts its middle line of groups
+# in the band between the memory rows and holds every register within half a
+# grid cell's diagonal, 41 um, of a group. That leaves 9 um below the 50 um
+# limit for points that move off a macro.
+set spare_pitch {44.0 70.0}
+
 # TIMING REPAIR
 set setup_margin 10
 
@@ -62,6 +71,7 @@ set gate_delay_cells {
 }                                     ;# with their delay at SS into a gate's clock pin
 
 # ROUTING
+set reset_registers {reset_n*}       ;# the partition's own reset stage
 set layer_adjustment 0.25
 set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
@@ -69,6 +79,9 @@ set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FIL
 # On release 1.0, sign-off read the worst hold slack 5.7 ps below the flow's
 # final figure at SS and 1.4 ps below it at FF.
 set eco_hold_margin 6
+# The flow's extraction read crosstalk setup within 5 ps of the sign-off
+# extraction's on the first crosstalk-aware layout.
+set eco_setup_margin 5
 # Sign-off's reference register for the port budgets arrived 20 ps before the
 # flow's at FF on the first layout of the 8533 grade, and a scan input reaches
 # its first flop through its port buffer alone. The ECO repairs the scan

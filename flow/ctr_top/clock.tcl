@@ -1,5 +1,6 @@
 source flow/ctr_top/setup.tcl
 open_top_corners placed $::env(SDC) $corners
+crosstalk_timing
 set block [ord::get_db_block]
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -309,6 +310,7 @@ check_placement
 # The port budgets need the reference register, so the constraints are read
 # on the balanced tree. The partitions' outputs count as inputs here.
 read_constraints $::env(SDC)
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
@@ -347,12 +349,13 @@ save_stage clock_tree
 # TIMING REPAIR
 # The port budgets count from the mean register arrival once the tree stands.
 read_constraints $::env(SDC)
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_table_hold $hold_margin
 remove_unloaded_buffers
 detailed_placement
 check_placement

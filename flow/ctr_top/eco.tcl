@@ -1,5 +1,6 @@
 source flow/ctr_top/setup.tcl
 open_top_corners routed $::env(SDC) $corners
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 set_wire_rc -clock -layer M5
@@ -12,6 +13,7 @@ set_routing_layers -signal $routing_layers -clock $clock_layers
 extract_for_timing $build_dir/routed.spef
 set clock_tree_built 1
 read_constraints $::env(SDC)
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 if {[info exists ::core] && [lindex $::core end-1] eq "-reference_pin"} {
@@ -109,8 +111,8 @@ foreach line [split [read $sdc_file] \n] {
   }
 }
 close $sdc_file
-repair_timing -setup -setup_margin 0
-repair_hold $eco_hold_margin
+repair_timing -setup -setup_margin $eco_setup_margin
+repair_table_hold $eco_hold_margin
 remove_unloaded_buffers
 
 # Cells that the repair neither added nor resized are locked, so that
@@ -135,6 +137,7 @@ check_placement
 global_route -end_incremental
 
 set route_report $build_dir/reports/eco_drc.rpt
+protect_quiet_nets $reset_registers [crossing_nets [crossing_paths]]
 detailed_route -output_drc $route_report -verbose 1
 
 # FILL
@@ -143,11 +146,15 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+plain_timing
 save_stage final
 
 # FINAL TIMING
 extract_for_timing $build_dir/final.spef
 report_corner_timing $corners
+crosstalk_timing
+report_corner_timing $corners crosstalk
+plain_timing
 report_clock_tree $corners
 check_global_skew [clock_groups] $corners $global_skew
 check_route_report $route_report

@@ -1,11 +1,6 @@
 source flow/ctr_top/setup.tcl
 open_top_netlist $::env(NETLIST) $::env(SDC)
 
-# The router's own settings, which the database keeps for later stages.
-if {[info exists ::env(ROUTER_SETTINGS)] && $::env(ROUTER_SETTINGS) ne ""} {
-  source $::env(ROUTER_SETTINGS)
-}
-
 # DIE AND ROWS
 set master [[ord::get_db] findMaster $partition]
 set partition_width [microns [$master getWidth]]

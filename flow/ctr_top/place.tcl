@@ -1,5 +1,6 @@
 source flow/ctr_top/setup.tcl
 open_top_stage scan_swap $::env(SDC)
+crosstalk_timing
 
 # GLOBAL PLACEMENT
 set_routing_layers -signal $routing_layers -clock $clock_layers
@@ -7,8 +8,9 @@ global_placement -timing_driven -routability_driven -density $place_density
 
 save_stage global_place
 
-# SCAN STITCH
+# SCAN STITCH AND SPARES
 scan_stitch $scan_chains $scan_max_length $scan_edge $build_dir/reports/scan_chains.txt
+insert_spares $spare_pitch
 check_flow_rules
 
 save_stage scan_stitch
@@ -27,5 +29,8 @@ estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 check_placement
+
+# SYNCHRONIZERS
+place_synchronizers [crossing_paths] $synchronizer_flops $synchronizer_reach
 
 save_stage placed

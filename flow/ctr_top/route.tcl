@@ -1,5 +1,6 @@
 source flow/ctr_top/setup.tcl
 open_top_corners clocked $::env(SDC) $corners
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 set_wire_rc -clock -layer M5
@@ -9,6 +10,9 @@ set_wire_rc -clock -layer M5
 set layer_adjustment 0.25
 set_routing_layers -signal $routing_layers -clock $clock_layers
 set_global_routing_layer_adjustment $routing_layers $layer_adjustment
+protect_clock_trunk $partition
+set crossings [crossing_paths]
+protect_quiet_nets $reset_registers [crossing_nets $crossings]
 global_route -congestion_report_file $build_dir/reports/congestion.rpt
 
 # repair on global routes
@@ -19,13 +23,14 @@ global_route -congestion_report_file $build_dir/reports/congestion.rpt
 estimate_parasitics -global_routing
 set clock_tree_built 1
 read_constraints $::env(SDC)
+crosstalk_timing
 set_propagated_clock [all_clocks]
 set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_table_hold $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental
@@ -39,6 +44,7 @@ report_corner_timing $corners
 save_stage global_route
 
 # DETAILED ROUTE
+protect_quiet_nets $reset_registers [crossing_nets $crossings]
 detailed_route -output_drc $build_dir/reports/route_drc.rpt -verbose 1
 check_antennas
 

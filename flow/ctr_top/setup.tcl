@@ -5,8 +5,11 @@ source flow/lib/floorplan.tcl
 source flow/lib/corners.tcl
 source flow/lib/abstract.tcl
 source flow/lib/memory_clock.tcl
+source flow/lib/spares.tcl
+source flow/lib/noise.tcl
 source flow/ctr_top/partition.tcl
 source flow/ctr_top/skew.tcl
+source flow/ctr_top/crossings.tcl
 
 set design ctr_top
 set build_dir build/ctr_top
@@ -29,6 +32,10 @@ set boundary_width 20.0
 set pin_group_height 80.0             ;# boundary registers beside each pin group
 set config_height 20.0
 set test_band 30.0
+
+# CROSSINGS
+set synchronizer_flops {u_run_sync.stage1* u_tap.done_meta* u_reset.pin_meta*}
+set synchronizer_reach 5.0            ;# from the launching register or the pin
 
 # POWER GRID
 set rail_width 0.018
@@ -59,7 +66,13 @@ set scan_excluded_names {u_reset.pin_meta* u_reset.pin_sync* u_run_sync.*}
 # PLACEMENT
 set routing_layers M2-M7
 set clock_layers M4-M7
+set reset_registers {u_reset.rst_n_core* u_reset.rst_n_part* u_reset.reset_active*}
 set place_density 0.20                ;# near the spine's use, so cells spread along it
+
+# SPARES
+# At most 44 by 54 um over the spine, which holds every register within half a
+# grid cell's diagonal, 35 um, of a group.
+set spare_pitch {44.0 54.0}
 
 # TIMING REPAIR
 set setup_margin 10
@@ -91,3 +104,4 @@ set hold_margin 10
 # On release 1.0, sign-off read the worst hold slack 1.0 ps below the flow's
 # final figure at FF and 1.2 ps above it at SS, so the ECO keeps 2 ps.
 set eco_hold_margin 2
+set eco_setup_margin 5

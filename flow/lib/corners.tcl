@@ -40,12 +40,12 @@ proc extract_for_timing {spef} {
 
 # REPORTS
 
-proc report_corner_timing {corners} {
+proc report_corner_timing {corners {label timing}} {
   foreach corner $corners {
     foreach side {max min} {
       set ends [find_timing_paths -path_delay $side -corner $corner -group_path_count 1]
       set slack [tcl::mathfunc::min {*}[lmap end $ends {expr {[$end slack] * 1e12}}]]
-      puts [format "timing %s %s %.1f ps" $corner [dict get {max setup min hold} $side] $slack]
+      puts [format "%s %s %s %.1f ps" $label $corner [dict get {max setup min hold} $side] $slack]
     }
     report_checks -path_delay min -corner $corner -group_path_count 5 -format end -digits 1
     report_check_types -corner $corner -max_slew -max_capacitance -max_fanout -violators -digits 1

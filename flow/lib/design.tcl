@@ -1,3 +1,10 @@
+# ROUTER SETTINGS
+# The file defines crosstalk_timing and plain_timing with the router's own
+# commands. Scripts that time nothing run without it.
+if {[info exists ::env(ROUTER_SETTINGS)]} {
+  source $::env(ROUTER_SETTINGS)
+}
+
 # KIT
 
 proc read_layouts {macros} {
@@ -50,11 +57,27 @@ proc bar_cells {} {
 # Hold repair may use the kit's delay cells, which give two to three buffers'
 # delay in one cell. They stay barred for every other repair, which would take
 # them as small buffers.
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   unset_dont_use $cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $cells
+}
+
+# Hold is repaired on the tables alone. With the router's coupling, every
+# early edge on a long net is hastened, and closing hold with it took more
+# hold cells than the block's budget.
+proc repair_table_hold {hold_margin} {
+  plain_timing
+  repair_hold $hold_margin
+  crosstalk_timing
+}
+
+proc table_hold_misses {} {
+  plain_timing
+  set misses [llength [find_timing_paths -path_delay min -slack_max 0 -group_path_count 1000]]
+  crosstalk_timing
+  return $misses
 }
 
 # STAGES
@@ -169,14 +192,15 @@ proc placed_share {} {
 }
 
 # Setup repair can leave a buffer or an inverter whose output drives nothing.
-# These are removed with their output nets, until none is left.
+# These are removed with their output nets, until none is left. Spares keep
+# their open outputs.
 proc remove_unloaded_buffers {} {
   set block [ord::get_db_block]
   set removed 0
   while 1 {
     set found {}
     foreach inst [$block getInsts] {
-      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
       }
       set output [$inst findITerm Y]

@@ -39,9 +39,9 @@ proc detach_memory_gates {pairs} {
   puts "memory clock gates: [llength $pairs] off the clock until the tree stands"
 }
 
-# Mean late arrival, at the slow corner, of the registers that launch the
-# memory's inputs and capture its outputs.
-proc memory_partner_arrival {memory} {
+# Clock pins of the registers that launch the memory's inputs and capture its
+# outputs, as full names.
+proc memory_partners {memory} {
   set name [get_full_name [get_cells [$memory getName]]]
   set clock_pins {}
   foreach pin [get_pins -quiet $name/* -filter "direction == input"] {
@@ -62,17 +62,42 @@ proc memory_partner_arrival {memory} {
       }
     }
   }
-  set times {}
-  foreach pin [lsort -unique [lmap pin $clock_pins {get_full_name $pin}]] {
-    set time [get_property [get_pins $pin] arrival_max_rise]
-    if {$time ne "" && $time ne "INF" && $time ne "-INF"} {
-      lappend times $time
-    }
-  }
-  if {[llength $times] == 0} {
+  set names [lsort -unique [lmap pin $clock_pins {get_full_name $pin}]]
+  if {[llength $names] == 0} {
     error "no registers clocked against memory [$memory getName]"
   }
-  return [list [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}] [llength $times]]
+  return $names
+}
+
+# Mean arrival of the partners, late at the slow corner and early at the fast
+# one, as flat timing reads them.
+proc partner_arrival {partners} {
+  set means {}
+  foreach property {arrival_max_rise arrival_min_rise} {
+    set times {}
+    foreach pin $partners {
+      set time [get_property [get_pins $pin] $property]
+      if {$time ne "" && $time ne "INF" && $time ne "-INF"} {
+        lappend times $time
+      }
+    }
+    if {[llength $times] == 0} {
+      error "no clock arrival at the partners of [lindex $partners 0]"
+    }
+    lappend means [expr {[tcl::mathop::+ {*}$times] / double([llength $times])}]
+  }
+  return $means
+}
+
+# The memory pin's offsets from its partners' mean at the slow and fast corners.
+proc memory_offsets {memory_pin partners} {
+  lassign [partner_arrival $partners] slow fast
+  list [expr {[get_property $memory_pin arrival_max_rise] - $slow}] \
+    [expr {[get_property $memory_pin arrival_min_rise] - $fast}]
+}
+
+proc worst_offset {offsets} {
+  tcl::mathfunc::max {*}[lmap offset $offsets {expr {abs($offset)}}]
 }
 
 # Every net of the tree below the root nets that is driven by a buffer, with
@@ -104,21 +129,14 @@ proc tree_taps {roots} {
   return $taps
 }
 
-proc output_arrival {inst} {
+proc output_arrival {inst {property arrival_max_rise}} {
   set pin [get_pins [get_full_name [get_cells [$inst getName]]]/Y]
-  return [get_property $pin arrival_max_rise]
+  return [get_property $pin $property]
 }
 
 # Places a buffer beside each memory's clock pin, and the gate beside the
-# buffer, then hangs the gate on the tap of the tree (among those within reach
-# of the memory) whose arrival brings the memory pin to its partners' mean. A
-# memory late against its partners needs hold time on every data pin, so
-# lateness counts three times, and earliness a quarter as far as two delay
-# cells ahead of the gate can take it up. A longer wire to the tap counts at
-# 0.3 ps a micron, since it loads the tap's own registers.
+# buffer, then hangs each gate on a tap of the tree within reach of its memory.
 proc hang_memory_gates {pairs roots buffer_master halo reach delay_cells} {
-  set wire_weight 0.3
-  set delay_reach [expr {2 * [lindex $delay_cells 1]}]
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $buffer_master]
   set taps [tree_taps $roots]
@@ -157,6 +175,10 @@ proc hang_memory_gates {pairs roots buffer_master halo reach delay_cells} {
     $inst setPlacementStatus PLACED
   }
 
+  # A gate and the buffer behind it take about 100 ps at the slow corner and
+  # 50 ps at the fast one, until the first tap is measured.
+  set memories {}
+  set added {100.0 50.0}
   foreach pair $pairs {
     lassign $pair gate term
     set memory [$term getInst]
@@ -171,59 +193,202 @@ proc hang_memory_gates {pairs roots buffer_master halo reach delay_cells} {
     if {[llength $near] == 0} {
       error "no clock tree tap within $reach um of [$gate getName]"
     }
-
-    set clock [$gate findITerm CLK]
     set memory_pin [get_pins "[get_full_name [get_cells [$memory getName]]]/[[$term getMTerm] getName]"]
+    set partners [memory_partners $memory]
+    set others [lmap entry $memories {lrange $entry 2 3}]
+    lassign [hang_memory_gate $gate $memory_pin $partners $near $delay_cells $added $others] added miss
+    lappend memories [list $gate $memory $memory_pin $partners $near $miss]
+  }
+
+  # A gate hung later can still move the memories hung before it, through
+  # the trunk above its tap. A memory that moved by more than 2 ps and now
+  # lies more than 8 ps from its partners is hung again.
+  for {set pass 1} {$pass <= 2} {incr pass} {
+    set moved 0
     estimate_parasitics -placement
-    lassign [memory_partner_arrival $memory] target partners
-    set added 45.0
-    set tried {}
-    for {set round 1} {$round <= 4} {incr round} {
-      set best {}
-      set best_error inf
-      foreach tap $near {
-        lassign [[lindex $tap 1] getLocation] x y
-        set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
-        set early [expr {$target - [output_arrival [lindex $tap 1]] - $added}]
-        set beyond [expr {max(0.0, $early - $delay_reach)}]
-        set error [expr {($early < 0 ? -3.0 * $early : 0.25 * ($early - $beyond) + 3.0 * $beyond) + $wire_weight * $distance}]
-        if {$error < $best_error} {
-          set best $tap
-          set best_error $error
-        }
+    for {set index 0} {$index < [llength $memories]} {incr index} {
+      lassign [lindex $memories $index] gate memory memory_pin partners near miss
+      set now [worst_offset [memory_offsets $memory_pin $partners]]
+      if {$now <= 8.0 || $now <= $miss + 2.0} {
+        continue
       }
-      set tap_net [lindex $best 0]
-      if {[$clock getNet] ne "NULL"} {
-        $clock disconnect
-      }
-      $clock connect $tap_net
-      estimate_parasitics -placement
-      set arrival [get_property $memory_pin arrival_max_rise]
-      set added [expr {$arrival - [output_arrival [lindex $best 1]]}]
-      if {[lsearch -exact $tried [$tap_net getName]] >= 0 || abs($arrival - $target) < 5.0} {
-        break
-      }
-      lappend tried [$tap_net getName]
+      set others [lmap entry [lreplace $memories $index $index] {lrange $entry 2 3}]
+      remove_memory_delays $gate
+      lassign [hang_memory_gate $gate $memory_pin $partners $near $delay_cells $added $others] added miss
+      lset memories $index 5 $miss
+      incr moved
     }
-    for {set cells 0} {$cells < 2} {incr cells} {
-      set lack [expr {$target - $arrival}]
-      set chosen {}
-      foreach {cell delay} $delay_cells {
-        if {$delay <= $lack + 4.0} {
-          set chosen $cell
-          break
-        }
-      }
-      if {$chosen eq ""} {
-        break
-      }
-      insert_buffer -load_pins [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] -buffer_cell $chosen \
-        -buffer_name clk_memory_delay -net_name clk_memory_delay_net
-      estimate_parasitics -placement
-      set arrival [get_property $memory_pin arrival_max_rise]
+    if {$moved == 0} {
+      break
     }
-    puts [format "memory clock: %s on %s, %.1f ps against %.1f ps for %d registers" \
-            [$memory getName] [$tap_net getName] $arrival $target $partners]
+  }
+
+  estimate_parasitics -placement
+  foreach entry $memories {
+    lassign $entry gate memory memory_pin partners
+    lassign [partner_arrival $partners] slow fast
+    puts [format "memory clock: %s on %s, %.1f ps against %.1f ps slow, %.1f ps against %.1f ps fast, %d registers" \
+            [$memory getName] [[tap_net $gate] getName] [get_property $memory_pin arrival_max_rise] $slow \
+            [get_property $memory_pin arrival_min_rise] $fast [llength $partners]]
+  }
+}
+
+# Hangs one gate on the tap that brings its memory's clock pin nearest its
+# partners' mean arrival at both corners, then puts up to two delay cells
+# ahead of the gate where they bring it nearer. Each round predicts the pin at
+# every tap from the delay measured behind the last one (added, slow and
+# fast), tries the best untried tap, and the best measured tap is kept. In the
+# prediction a late memory counts three times, since it needs hold time on
+# every data pin, and an early one a quarter as far as two delay cells can
+# take it up. A longer wire to the tap counts at 0.3 ps a micron, since it
+# loads the tap's own registers. Returns the delay behind the last tap and the
+# memory's worst offset.
+proc hang_memory_gate {gate memory_pin partners near delay_cells added others} {
+  set wire_weight 0.3
+  set delay_reach [expr {2 * [lindex $delay_cells 1]}]
+  set clock [$gate findITerm CLK]
+  lassign [$gate getLocation] gate_x gate_y
+  set tried {}
+  set best {}
+  set best_score inf
+  estimate_parasitics -placement
+  if {[$clock getNet] ne "NULL"} {
+    set best [$clock getNet]
+    set best_score [hang_score $memory_pin $partners $others]
+    set added [delay_behind_tap $memory_pin [net_driver $best]]
+    lappend tried [$best getName]
+  }
+  for {set round 1} {$round <= 6} {incr round} {
+    lassign [partner_arrival $partners] target_slow target_fast
+    set choice {}
+    set choice_error inf
+    foreach tap $near {
+      if {[lsearch -exact $tried [[lindex $tap 0] getName]] >= 0} {
+        continue
+      }
+      lassign [[lindex $tap 1] getLocation] x y
+      set distance [microns [expr {abs($x - $gate_x) + abs($y - $gate_y)}]]
+      set slow [expr {[output_arrival [lindex $tap 1]] + [lindex $added 0] - $target_slow}]
+      set fast [expr {[output_arrival [lindex $tap 1] arrival_min_rise] + [lindex $added 1] - $target_fast}]
+      set early [expr {-($slow + $fast) / 2.0}]
+      set beyond [expr {max(0.0, $early - $delay_reach)}]
+      set error [expr {($early < 0 ? -3.0 * $early : 0.25 * ($early - $beyond) + 3.0 * $beyond) + $wire_weight * $distance}]
+      if {$error < $choice_error} {
+        set choice $tap
+        set choice_error $error
+      }
+    }
+    if {$choice eq ""} {
+      break
+    }
+    lassign $choice tap_net tap_driver
+    if {[$clock getNet] ne "NULL"} {
+      $clock disconnect
+    }
+    $clock connect $tap_net
+    estimate_parasitics -placement
+    set score [hang_score $memory_pin $partners $others]
+    set added [delay_behind_tap $memory_pin $tap_driver]
+    lappend tried [$tap_net getName]
+    if {$score < $best_score} {
+      set best $tap_net
+      set best_score $score
+    }
+    if {$score < 5.0} {
+      break
+    }
+  }
+  if {[$clock getNet] ne $best} {
+    $clock disconnect
+    $clock connect $best
+  }
+
+  # Delay cells are measured one by one, since a cell ahead of a gate drives
+  # the whole wire from the tap and its delay depends on that wire.
+  for {set cells 0} {$cells < 2} {incr cells} {
+    estimate_parasitics -placement
+    if {[tcl::mathop::+ {*}[memory_offsets $memory_pin $partners]] >= 0} {
+      break
+    }
+    set score [hang_score $memory_pin $partners $others]
+    set delay [insert_buffer -load_pins [get_pins [get_full_name [get_cells [$gate getName]]]/CLK] \
+                 -buffer_cell [lindex $delay_cells 0] -buffer_name clk_memory_delay -net_name clk_memory_delay_net]
+    set chosen {}
+    foreach cell [dict keys $delay_cells] {
+      replace_cell $delay $cell
+      estimate_parasitics -placement
+      set trial [hang_score $memory_pin $partners $others]
+      if {$trial < $score} {
+        set chosen $cell
+        set score $trial
+      }
+    }
+    if {$chosen eq ""} {
+      remove_memory_delays $gate 1
+      break
+    }
+    replace_cell $delay $chosen
+  }
+  estimate_parasitics -placement
+  return [list $added [worst_offset [memory_offsets $memory_pin $partners]]]
+}
+
+# A choice is judged by the worst offset among this memory and the others
+# hung so far ({memory_pin partners} pairs), since a gate loads the trunk that
+# the others hang on. The memory's own offset breaks ties.
+proc hang_score {memory_pin partners others} {
+  set own [worst_offset [memory_offsets $memory_pin $partners]]
+  set worst $own
+  foreach other $others {
+    set worst [expr {max($worst, [worst_offset [memory_offsets {*}$other]])}]
+  }
+  return [expr {$worst + 0.1 * $own}]
+}
+
+# Delay from a tap's driver to the memory pin, at the slow and fast corners.
+proc delay_behind_tap {memory_pin driver} {
+  list [expr {[get_property $memory_pin arrival_max_rise] - [output_arrival $driver]}] \
+    [expr {[get_property $memory_pin arrival_min_rise] - [output_arrival $driver arrival_min_rise]}]
+}
+
+# The net that clocks a memory gate, above its delay cells.
+proc tap_net {gate} {
+  set net [[$gate findITerm CLK] getNet]
+  while 1 {
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clk_memory_delay* [$driver getName]]} {
+      return $net
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+proc net_driver {net} {
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal]} {
+      return [$term getInst]
+    }
+  }
+  return ""
+}
+
+# Takes the delay cells ahead of a gate out, or only the nearest count of them.
+proc remove_memory_delays {gate {count 2}} {
+  set clock [$gate findITerm CLK]
+  for {set removed 0} {$removed < $count} {incr removed} {
+    set net [$clock getNet]
+    if {$net eq "NULL"} {
+      return
+    }
+    set driver [net_driver $net]
+    if {$driver eq "" || ![string match clk_memory_delay* [$driver getName]]} {
+      return
+    }
+    set input [[$driver findITerm A] getNet]
+    $clock disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    $clock connect $input
   }
 }
 

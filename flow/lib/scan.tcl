@@ -113,13 +113,13 @@ proc scan_exclusions {clocks patterns} {
 # The flops are cut into equal strips across the scan port edge, one strip a
 # chain, matched to the ports in the order they stand on the edge. A chain runs
 # out along one half of its strip and back along the other, so it starts and
-# ends near its own ports.
+# ends near its own ports. Spare flops stay off the chains.
 proc scan_stitch {chains max_length edge report} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set flops {}
   foreach inst [$block getInsts] {
-    if {[string match SDFH* [[$inst getMaster] getName]]} {
+    if {[string match SDFH* [[$inst getMaster] getName]] && ![is_spare $inst]} {
       set box [$inst getBBox]
       set x [expr {([$box xMin] + [$box xMax]) / 2}]
       set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -259,10 +259,11 @@ proc tied_low {net} {
   return [expr {[$net getSigType] eq "GROUND"}]
 }
 
+# Spare groups keep their tie cells and buffers, whose outputs are open.
 proc remove_idle_ties {} {
   foreach inst [[ord::get_db_block] getInsts] {
     set master [[$inst getMaster] getName]
-    if {![regexp {^(TIE|BUF)} $master]} {
+    if {![regexp {^(TIE|BUF)} $master] || [is_spare $inst]} {
       continue
     }
     set used 0
@@ -292,14 +293,14 @@ proc tied_input {inst} {
 # need no hold buffers between leaves that arrive apart. The leaves are taken
 # in order across the scan port edge and cut into chains of equal length, and
 # each chain runs out and back over its leaves, so that it starts and ends near
-# its own ports.
+# its own ports. Spare flops stay off the chains.
 proc scan_restitch {chains max_length edge report} {
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set groups [dict create]
   set count 0
   foreach inst [$block getInsts] {
-    if {![string match SDFH* [[$inst getMaster] getName]]} {
+    if {![string match SDFH* [[$inst getMaster] getName]] || [is_spare $inst]} {
       continue
     }
     set box [$inst getBBox]
@@ -440,8 +441,9 @@ proc relink_chain {chain path} {
       if {$driver eq "" || $driver eq $buffer} {
         break
       }
-      if {![string match BUF* [[$driver getMaster] getName]]} {
-        error "scan_out\[$chain\] is driven by [$driver getName], not through buffers from scan_out_buffer_$chain"
+      set master [[$driver getMaster] getName]
+      if {![string match BUF* $master] && ![string match INV* $master]} {
+        error "scan_out\[$chain\] is driven by [$driver getName], not through buffers or inverters from scan_out_buffer_$chain"
       }
       lappend path_insts $driver
       set net [[$driver findITerm A] getNet]
@@ -449,13 +451,30 @@ proc relink_chain {chain path} {
     if {$driver ne $buffer} {
       error "scan_out\[$chain\] is not reached from scan_out_buffer_$chain"
     }
-    foreach net $path_nets {
+    # Repair may put inverter pairs on the path. A load between the two of
+    # a pair reads the complement, which no other net carries.
+    set inverted {}
+    set parity 0
+    foreach net [lreverse $path_nets] {
+      lappend inverted $parity
+      foreach candidate [$net getITerms] {
+        if {[$candidate isInputSignal] && [string match INV* [[[$candidate getInst] getMaster] getName]] \
+              && [$candidate getInst] in $path_insts} {
+          set parity [expr {1 - $parity}]
+        }
+      }
+    }
+    set inverted [lreverse $inverted]
+    foreach net $path_nets odd $inverted {
       foreach load [$net getITerms] {
         if {[$load getInst] in $path_insts || ![$load isInputSignal]} {
           continue
         }
         if {$old eq "NULL"} {
           error "scan_out_buffer_$chain drives [[$load getInst] getName] and copies no net"
+        }
+        if {$odd} {
+          error "[[$load getInst] getName] reads the complement inside an inverter pair of scan_out\[$chain\]"
         }
         $load disconnect
         $load connect $old
@@ -487,7 +506,7 @@ proc port_buffered_net {name} {
 }
 
 # Buffers that placement put on the old scan nets, and the flops' own scan
-# output nets, are removed once nothing reads them.
+# output nets, are removed once nothing reads them. Spare buffers stay.
 proc remove_unread_scan_nets {} {
   set block [ord::get_db_block]
   set removed 0
@@ -495,7 +514,7 @@ proc remove_unread_scan_nets {} {
   while {$changed} {
     set changed 0
     foreach inst [$block getInsts] {
-      if {![string match BUF* [[$inst getMaster] getName]]} {
+      if {![string match BUF* [[$inst getMaster] getName]] || [is_spare $inst]} {
         continue
       }
       set net [[$inst findITerm Y] getNet]
