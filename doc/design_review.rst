@@ -298,3 +298,67 @@ made. Its four findings are below. Nothing in them eases a requirement.
      - low
      - The power targets at the 7500 grade fail at 77.76 mW and above.
      - ``targets`` at the 7500 grade (``power.txt``)
+
+Review of the release 1.3 plan
+------------------------------
+
+The plan for the tapeout base layers (crosstalk, nets that must not glitch,
+spare cells and the two margins at their limits) was reviewed in the same
+way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 35 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R22
+     - The TAP's memory test start strobe into the core synchronizer is
+       static in functional mode. The clocks are asynchronous, so neither
+       sign-off timing nor a window-based crosstalk analysis sees the net,
+       and it was not on the list of nets that must not glitch. A coupled
+       glitch that the synchronizer samples becomes a clean start: the
+       block drains, the March engines overwrite all 40 macros,
+       ``tables_valid`` clears and every candidate gets an error beat. A
+       false ``done`` toward the TAP lets fail bits be read before they are
+       final.
+     - high
+     - Every crossing net (TAP to core, core to TAP, ``rst_n`` into its
+       synchronizer) is routed at double spacing, and the first flop of each
+       synchronizer is placed and fixed beside its launching register, so
+       the untimed wire is a few microns long.
+     - the crosstalk report's crossing table (length, layers, rule,
+       neighbours, distance); the top's placement stage, which stops when a
+       synchronizer lies more than 5 um from its launching register
+   * - R23
+     - With spares only in the reduction, share and boundary region, the
+       band between the macro rows, where the squares and bank sums sit at
+       the channel mouths, lies 55 to 80 um from a group, so four of the
+       eight banks' square stages (the worst paths of release 1.2, the
+       likeliest place for a change) break the 50 um rule.
+     - medium
+     - The grid covers all standard-cell area, the band between the macro
+       rows included; the floorplan check measures each register's
+       distance to its nearest group.
+     - the spare-distance check of ``check-floorplan`` and ``ci-place``,
+       seen failing with one group removed (runs/2026-12-23-spares.rst)
+   * - R24
+     - Groups of scan flops alone have no flop with an asynchronous reset.
+       A metal change that adds a TAP control bit needs a flop that clears
+       on ``trst_n`` with ``tck`` stopped; a scan flop keeps its old value
+       through that reset, so the change would need new base masks.
+     - low
+     - One flop with asynchronous set and reset in every group.
+     - the spare cell list in the integration notes
+   * - R25
+     - The hold-buffer ceilings (1,213 a partition, 5,000 at the top) sum to
+       9,852, above the whole block's 6,413, and each level's sign-off sees
+       only its own cells; the plan named no check of the total.
+     - low
+     - The whole-block count binds; the cell-count check fails above any of
+       the three figures.
+     - ``cell-counts``, seen failing with a lowered ceiling
+       (runs/2026-12-23-spares.rst)

@@ -236,8 +236,8 @@ the macro pin to the mean arrival of the registers that launch its inputs and
 capture its outputs. Where the best tap is early, one or two delay cells
 ahead of the gate take up the rest. The budget for each macro is one gate, one
 buffer and at most two delay cells, 40 to 120 cells for the block, and a macro
-pin within 20 ps of its registers' mean arrival, well inside the 100 ps of
-global skew.
+pin within 16 ps of its registers' mean arrival at SS and FF, well inside the
+100 ps of global skew.
 
 Clocks and resets
 -----------------
@@ -510,6 +510,135 @@ that it targets (runs/2026-12-22-8533-closure.rst):
   each level stops if a register on a port path lies more than 46.9 ps from
   the level's mean arrival. The scan restitch keeps the logic that timing
   repair hung on a scan output's port path on the net that it read.
+
+Tapeout base layers
+-------------------
+
+Release 1.3 changes the base layers only: crosstalk is analysed and repaired,
+the nets that must not glitch get a wider spacing, spare cells stand ready
+for metal-only changes, and two margins that sat at their limits are
+mended. Function, RTL, ports, outlines and grades are as in release 1.2.
+
+Crosstalk
+~~~~~~~~~
+
+The sign-off command reads no crosstalk, so ``make crosstalk GRADE=...``
+times each level's final layout on the extraction of the grade's sign-off
+run with the router's crosstalk-aware timing: setup at SS and hold at FF,
+in ``func`` and ``shift``. Each session times the layout twice, with the
+coupling factor at 1 and at 2, and every other factor of the router's aim
+fixed and neutral (share 1, early 1, stacks 0, ports 0, pins 0, cover 1,
+CRPR same_transition), so that the run without coupling equals sign-off's
+tables and the difference is the crosstalk delta. The target is no negative
+slack with coupling. In ``func`` the scan data pins (SI) and scan outputs are
+listed apart, since scan_en holds every scan flop on D there and no one
+reads the scan outputs; ``shift`` times the same pins with the chains
+running.
+
+The analysis leaves out:
+
+- Anything inside the memories, whose models are typical-only.
+- The coupling between the levels, which each level sees only as an
+  abstract. The top routes no signal on M7 over the partitions, so the M7
+  to M6 coupling is nil; at the partitions' pin edge, wires of the two
+  levels run side by side for up to 30 um, which adds at most about 9 ps to
+  a top net (runs/2026-12-23-crosstalk-start.rst). Unseen capacitance can
+  only slow an edge, so it cannot worsen hold.
+- Glitches on nets without a timing window, which no window-based analysis
+  sees. Those nets are protected instead (below).
+
+Every layout stage from placement on times with coupling, so setup repair
+sizes drivers and adds repeaters where crosstalk breaks a path. Hold is
+repaired on the tables alone: with coupling at 2 the router hastens every
+early edge on a long net, by up to 100 ps on the broadcast of the memories'
+write data, and closing hold with it took 2,200 to 4,400 hold buffers a
+partition against a budget of 1,213 (runs/2026-12-23-crosstalk-closure.rst).
+The router's own cures against crosstalk stay off at both levels.
+
+Nets that must not glitch
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These nets are routed at twice the spacing by a non-default rule, assigned
+before global routing and again before each detailed route:
+
+- resets: ``rst_n`` and ``trst_n`` with their buffer trees, and the outputs of
+  the reset stages (the partition's ``reset_n``, the top's ``rst_n_core``,
+  ``rst_n_part`` and ``reset_active``) with theirs;
+- ``scan_en`` and ``test_mode`` with their buffer trees;
+- the enables and test enables of every clock gate;
+- the memories' chip enable, write enable and address;
+- every clock net (the tree's own rule, double spacing, is kept where it is
+  wider);
+- every net between the TAP's ``tck`` domain and the core clock: the run
+  strobe, ``done`` and the status bits, and the reset pin into its
+  synchronizer.
+
+The top's clock trunk, from the clock pin through the root gate and the
+H-tree to the four partitions' clock pins, takes twice the width and twice
+the spacing. The first flop of each synchronizer (``u_run_sync.stage1``,
+``u_tap.done_meta``, ``u_reset.pin_meta``) is placed beside its launching
+register, or beside the reset pin, and fixed there; the top's placement stage
+stops if one lies more than 5 um away.
+
+Spare cells
+~~~~~~~~~~~
+
+Each level holds groups of 21 LVT spare cells: three inverters, three NAND2,
+three NOR2, two AOI22, two OAI22, two XOR2, two buffers, two scan flops, one
+flop with asynchronous set and reset, and one clock gate, with a tie-low and
+a tie-high cell. Every input is tied and every output is open; the flops'
+and the gate's clock pins are tied low, so they are in no clock tree and no
+scan chain. The groups are inserted after the chains are stitched, placed
+on a grid over the rows and kept from resizing and removal.
+
+The grid follows from the rule that every register lies within 50 um of a
+group. On a grid of pitch px by py, no point is further than half the
+diagonal from a grid point, so px and py are chosen with half the diagonal
+near 40 um, which leaves room for points that move off a macro:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - rows (um)
+     - grid
+     - pitch (um)
+     - half diagonal
+     - groups
+     - cells
+   * - ``ctr_part``
+     - 128.1 x 206.3
+     - 3 x 3
+     - 42.7 x 68.8
+     - 40.5 um
+     - 9
+     - 207
+   * - ``ctr_top`` (spine)
+     - 129.4 x 428.8
+     - 3 x 8
+     - 43.1 x 53.6
+     - 34.4 um
+     - 24
+     - 552
+
+The partition's middle line stands in the band between the memory rows,
+where the squares and bank sums sit, and its east column in the reduction,
+share and boundary region. The whole block holds 1,380 spare cells, 1% of
+its placed cells. The floorplan check measures every register's distance
+to the nearest group and fails above 50 um.
+
+Margins
+~~~~~~~
+
+- Memory clock pins. The clock stage hangs each memory's clock gate on the
+  tree tap whose arrival brings the memory within 16 ps of its partner
+  registers' mean, judged at SS and FF, and hangs a memory again when a
+  later gate moved it.
+- Port budgets. The route and ECO stages read the constraints again once
+  the wires exist, so that the port budgets count from the same reference
+  register as sign-off. Read before any wire, the partition's reference lay
+  21 ps from the routed mean, which padded its egress ports with 207 hold
+  buffers in release 1.2.
 
 Test
 ----

@@ -69,3 +69,21 @@ start-8533,ctr_top,final,-14.4,-21.7,12.3,,,,3f9a8d4,8533
 8533-final,ctr_part,sign-off,49.9,0,4.9,0,0,27149,db6b9c1,8533
 8533-final,ctr_part,sign-off,152.6,0,4.9,0,0,27149,db6b9c1,7500
 8533-final,ctr_top,sign-off,76.0,0,10.4,0,0,168938,db6b9c1,8533
+spares-3x4,ctr_part,final,55.1,0,10.2,,0,27149,on ceaaa9e,8533
+spares-3x4,ctr_top,final,51.0,0,9.7,,0,168938,on ceaaa9e,8533
+spares,ctr_part,final,34.3,0,12.0,,0,27149,on ceaaa9e,8533
+spares,ctr_top,final,4.7,0,9.7,,0,168938,on ceaaa9e,8533
+crosstalk-start,ctr_part,crosstalk c2,-144.1,-12367.1,-54.2,,,27149,d8344dc,8533
+crosstalk-start,ctr_top,crosstalk c2,-172.4,-6658.5,-64.2,,,168938,d8344dc,8533
+crosstalk-start,ctr_part,crosstalk c2,-42.0,-121.6,-54.2,,,27149,d8344dc,7500
+crosstalk-start,ctr_top,crosstalk c2,-37.7,-100.0,-64.2,,,168938,d8344dc,7500
+crosstalk-1,ctr_part,final c2,0.3,,3.8,,0,27149,on ceaaa9e,8533
+crosstalk-2,ctr_part,final c2,-58.8,,1.9,,0,27149,on ceaaa9e,8533
+crosstalk-3,ctr_part,final c2,45.0,,2.1,,0,27149,on ceaaa9e,8533
+crosstalk-5,ctr_part,final c2,34.6,,-28.4,,0,27149,on ceaaa9e,8533
+crosstalk-6,ctr_part,final c2,5.6,,-50.3,,0,27149,on ceaaa9e,8533
+crosstalk-7,ctr_part,final c2,8.5,,-60.9,,0,27149,on ceaaa9e,8533
+integration,ctr_part,final c2,21.0,0,-52.2,,0,27149,d7b9601,8533
+integration,ctr_top,final c2,-60.2,,-59.1,,0,168938,d7b9601,8533
+integration,ctr_part,final,76.8,0,10.1,,0,27149,d7b9601,8533
+integration,ctr_top,final,63.9,0,12.6,,0,168938,d7b9601,8533
