@@ -31,6 +31,40 @@ Placement
   straps of its net. A bump centre itself may lie between straps or over a
   strap of the other net.
 
+Spare cells
+-----------
+
+Both levels carry groups of spare LVT cells in their base layers, for a
+change in metal alone. Every input of a spare cell is tied to its group's
+tie-low net (``spare_<group>_low``), except the set and reset of the
+set-reset flop, which are tied to the tie-high net (``spare_<group>_high``);
+every output is open. A metal change disconnects the inputs that it uses
+from the tie net. The flops and the clock gate are in no clock tree and no
+scan chain, and the set-reset flop (``DFFASRHQNx1``) is the one to use for a
+register that must clear on ``trst_n`` with ``tck`` stopped. The cells are
+named ``spare_<group>_<kind>_<n>``, and every register of both levels lies
+within 50 um of a group. The partition's groups repeat in each of its four
+copies, in the copy's own orientation.
+
+.. include:: spare_groups.rst
+
+Routing rules and crosstalk
+---------------------------
+
+- The top's clock trunk, from ``clk`` through the root gate and the H-tree
+  to the four partitions' clock pins, is routed at twice the width and twice
+  the spacing (rule ``clock_trunk``).
+- Resets, ``scan_en``, ``test_mode``, clock gate enables, the memories' chip
+  enable, write enable and address, every clock net, and the nets between
+  the TAP's ``tck`` domain and the core clock are routed at twice the
+  spacing (rule ``quiet_spacing``). The first flop of each synchronizer
+  stands beside its launching register or the reset pin.
+- Neither level's router buffers a net against crosstalk. The block's own
+  crosstalk analysis (``make crosstalk``) is described under Crosstalk in
+  the plan, and its status at each grade is in the README. A chip-level
+  analysis should treat the block's pin edges as in that description: the
+  block routes no signal on M7 over the partitions.
+
 Views
 -----
 
@@ -269,7 +303,7 @@ Clocks and resets
   enabled only in the cycles in which the memory is read or written (lookup,
   configuration and memory test). The gate is part of the clock tree: it
   hangs on the register tree, and a buffer beside the memory's clock pin
-  drives the pin, so each memory's clock lands within 20 ps of the mean
+  drives the pin, so each memory's clock lands within 16 ps of the mean
   arrival of the registers that it exchanges data with.
 - ``tck`` (at most 125 MHz) is asynchronous to ``clk``, with an insertion
   delay of 57.1 ps at SS.
