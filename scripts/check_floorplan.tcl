@@ -407,7 +407,7 @@ proc next_nets {net} {
   set found {}
   foreach term [$net getITerms] {
     set master [[$term getInst] getMaster]
-    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV)} [$master getName]]} {
+    if {[$term isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [$master getName]]} {
       set output [[$term getInst] findITerm Y]
       if {[$output getNet] ne "NULL"} {
         lappend found [$output getNet]

@@ -442,7 +442,7 @@ proc relink_chain {chain path} {
         break
       }
       set master [[$driver getMaster] getName]
-      if {![string match BUF* $master] && ![string match INV* $master]} {
+      if {![regexp {^(BUF|INV|CKINV)} $master]} {
         error "scan_out\[$chain\] is driven by [$driver getName], not through buffers or inverters from scan_out_buffer_$chain"
       }
       lappend path_insts $driver
@@ -458,7 +458,7 @@ proc relink_chain {chain path} {
     foreach net [lreverse $path_nets] {
       lappend inverted $parity
       foreach candidate [$net getITerms] {
-        if {[$candidate isInputSignal] && [string match INV* [[[$candidate getInst] getMaster] getName]] \
+        if {[$candidate isInputSignal] && [regexp {^(INV|CKINV)} [[[$candidate getInst] getMaster] getName]] \
               && [$candidate getInst] in $path_insts} {
           set parity [expr {1 - $parity}]
         }
