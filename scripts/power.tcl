@@ -83,7 +83,8 @@ foreach entry $spefs {
 
 # Every net with a load must have its parasitics in full once any are read.
 # The extraction writes no net without a load (such as an unused CON of a full
-# adder), so those drivers may have none.
+# adder, or a spare cell's open output), so those drivers may have none. The
+# spares' outputs are left out of the share of drivers without parasitics.
 if {$spefs ne ""} {
   report_parasitic_annotation -report_unannotated > $::env(PARASITICS_REPORT)
   set parasitics [read_text $::env(PARASITICS_REPORT)]
@@ -92,9 +93,11 @@ if {$spefs ne ""} {
     stop "no parasitic annotation report"
   }
   set nets [llength [get_nets -hierarchical *]]
-  puts [format "parasitics missing on %d drivers of %d nets, partly missing on %d" $missing $nets $partial]
-  if {$missing > 0.01 * $nets} {
-    stop "parasitics missing on $missing drivers"
+  set spare_drivers [regexp -all -line {^\s*(\S+/)?spare_\S+$} $parasitics]
+  puts [format "parasitics missing on %d drivers of %d nets (%d of them spare cells' open outputs), partly missing on %d" \
+    $missing $nets $spare_drivers $partial]
+  if {$missing - $spare_drivers > 0.01 * $nets} {
+    stop "parasitics missing on [expr {$missing - $spare_drivers}] drivers other than spares"
   }
   if {$partial > 0} {
     stop "parasitics missing on some loads of $partial drivers"
