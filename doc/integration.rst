@@ -61,9 +61,25 @@ Routing rules and crosstalk
   stands beside its launching register or the reset pin.
 - Neither level's router buffers a net against crosstalk. The block's own
   crosstalk analysis (``make crosstalk``) is described under Crosstalk in
-  the plan, and its status at each grade is in the README. A chip-level
-  analysis should treat the block's pin edges as in that description: the
-  block routes no signal on M7 over the partitions.
+  the plan. On the release layouts and the sign-off extraction it reads:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - grade
+       - setup at SS, partition / top
+       - hold at FF, partition / top
+     * - 8533
+       - +33.8 / -56.0 ps
+       - -54.9 / -61.9 ps
+     * - 7500
+       - +113.1 / +76.2 ps
+       - -54.9 / -61.9 ps
+
+  Hold with crosstalk and the top's input port paths at the 8533 grade are
+  not met; the README lists them. A chip-level analysis should treat the
+  block's pin edges as the plan describes: the block routes no signal on M7
+  over the partitions.
 
 Views
 -----

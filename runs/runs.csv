@@ -87,3 +87,11 @@ integration,ctr_part,final c2,21.0,0,-52.2,,0,27149,d7b9601,8533
 integration,ctr_top,final c2,-60.2,,-59.1,,0,168938,d7b9601,8533
 integration,ctr_part,final,76.8,0,10.1,,0,27149,d7b9601,8533
 integration,ctr_top,final,63.9,0,12.6,,0,168938,d7b9601,8533
+release-1.3,ctr_part,sign-off,80.9,0,10.0,0,0,27149,64760d8,8533
+release-1.3,ctr_part,sign-off,135.1,0,10.0,0,0,27149,64760d8,7500
+release-1.3,ctr_top,sign-off,66.5,0,12.4,0,0,168938,64760d8,8533
+release-1.3,ctr_top,sign-off,195.7,0,12.4,0,0,168938,64760d8,7500
+release-1.3,ctr_part,crosstalk c2,33.8,0,-54.9,,,27149,64760d8,8533
+release-1.3,ctr_top,crosstalk c2,-56.0,-1147.8,-61.9,,,168938,64760d8,8533
+release-1.3,ctr_part,crosstalk c2,113.1,0,-54.9,,,27149,64760d8,7500
+release-1.3,ctr_top,crosstalk c2,76.2,0,-61.9,,,168938,64760d8,7500
