@@ -74,9 +74,12 @@ foreach pin [get_pins -hierarchical *] {
     incr drivers
   }
 }
-set share [expr {100.0 * [llength $unannotated] / $drivers}]
-puts [format "HANDOFF parasitics %d of %d drivers unannotated (%.2f%%), %d of them with a load, %d partly annotated" \
-  [llength $unannotated] $drivers $share $loaded $partial]
+# The spare cells' outputs are open, so they have no net in the extraction
+# either; they stay out of the share.
+set spares [llength [lsearch -all -regexp $unannotated {(^|/)spare_}]]
+set share [expr {100.0 * ([llength $unannotated] - $spares) / $drivers}]
+puts [format "HANDOFF parasitics %d of %d drivers unannotated (%.2f%% without the %d open spare outputs), %d of them with a load, %d partly annotated" \
+  [llength $unannotated] $drivers $share $spares $loaded $partial]
 if {$share > $share_limit || $loaded > 0 || $partial > 0} {
   puts "HANDOFF PROBLEM parasitics beyond the limit of $share_limit% unannotated drivers without a load"
 }
