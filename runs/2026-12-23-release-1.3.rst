@@ -22,11 +22,14 @@ parasitics, over the 1% of nets that the power script allows, and 1,260 of
 them are the spare cells' open outputs, which the extraction writes no net
 for. ``e3649f6`` leaves the spares' outputs out of that share and changes
 nothing else; the two target steps were then run again in the same clone,
-checked out at ``e3649f6``, on the same build. Release 1.3 is named by
-``e3649f6``. It was not built again from an empty folder, so the criterion
-of one clean ``make signoff`` at the release commit is met by the layout,
-sign-off and check steps of ``64760d8`` and the rerun target steps, not by a
-single run.
+checked out at ``e3649f6``, on the same build. ``make handoff`` and
+``make handoff-check`` then failed every netlist pairing for the same cause
+(1,798 of 159,914 drivers unannotated, 1.12% against 0.5%); ``e4455ce``
+counts the spares' open outputs apart there too, and both targets were run
+again at it on the same build. Release 1.3 is named by ``e4455ce``. It was
+not built again from an empty folder, so the criterion of one clean ``make
+signoff`` at the release commit is met by the layout, sign-off and check
+steps of ``64760d8`` and the rerun steps, not by a single run.
 
 .. list-table:: make signoff of 64760d8
    :header-rows: 1
@@ -205,3 +208,8 @@ Project checks
   partition's sign-off drop rose from 0.27% in release 1.2 to 0.43%; no
   check of the run judges the scaled figure, and it stands in the pending
   list.
+- Hand-off at ``e4455ce``: ``make handoff`` wrote 31 files, and ``make
+  handoff-check`` passed (manifest of 31 files, commit ``e4455ce``, tree
+  clean; every netlist pairing with 0.34% of drivers unannotated besides the
+  1,260 open spare outputs, none with a load).
+- CI: 12 of 12 on ``d7b9601`` and on ``b0bb392``.

@@ -8,7 +8,8 @@ IDs on a 256-bit AXI4-Stream, looks each ID up in an embedding table (INT8, 32
 dimensions) and a linear table (BF16), computes a factorization-machine score,
 and returns the tag and a 16-bit sigmoid score on a 64-bit AXI4-Stream. It is
 built in ASAP7 as a top (`ctr_top`) with four copies of one hardened
-partition (`ctr_part`), 134,567 placed cells and 40 SRAM macros.
+partition (`ctr_part`), 142,064 placed cells (1,380 of them spare cells for
+metal-only changes) and 40 SRAM macros.
 
 The block is built for two speed grades from one layout of each level: the
 7500 grade at 937.5 MHz (1,066.7 ps) and the 8533 grade at 1,066.7 MHz
@@ -16,62 +17,74 @@ The block is built for two speed grades from one layout of each level: the
 both. The sign-off configurations are `ctr_part` and `ctr_top` for the 7500
 grade and `ctr_part_8533` and `ctr_top_8533` for the 8533 grade.
 
-**Status: release 1.2, both levels signed off at both grades.** `ctr_part`,
-`ctr_top`, `ctr_part_8533` and `ctr_top_8533` each give `SIGNOFF PASS` in a
-whole run of the sign-off command with `--record`, from a clean checkout of
-the release commit. The project's own checks pass at both grades on the same
-layouts, and the hand-off set passes its check. `signoff/pending` is empty.
+**Status: release 1.3, both levels signed off at both grades, three
+targets of the release open.** `ctr_part`, `ctr_top`, `ctr_part_8533` and
+`ctr_top_8533` each give `SIGNOFF PASS` in a whole run of the sign-off
+command with `--record`, from a clean checkout of the release commit. Not
+met, and listed in `signoff/pending`: hold at FF with crosstalk at both
+levels, setup at SS with crosstalk on the top's input port paths at the 8533
+grade, the whole block's hold-buffer ceiling, and the partition's static
+drop at 1.25 times full load (see Release 1.3).
 
 ## Targets and results
 
-The sign-off rows come from one `make signoff` in a fresh clone of the
-release commit `d8344dc`, with an empty home folder, an empty build folder
-and `SIGNOFF_RECORD=1` (runs/2026-12-22-release-1.2.rst). Its figures equal
-those of the main work tree's sign-off runs of the same layouts
-(`runs/signoff.csv`). The other rows come from the main work tree's steps
-after its sign-off runs, on the same layouts and the 8533 grade's sign-off
-extraction, which is the same at both grades; the release run repeated
-every one of them (see its record). The last column names the step. The rate and latency rows come from the
-testbench on the RTL, which is the same at both grades. Power rests on the
-memories' typical-only views, so it is an estimate. The drop rows give each
-level's sign-off figure and the same scaled to 1.25 times the grade's full
-load (doc/integration.rst).
+The rows come from one `make signoff` in a fresh clone of `64760d8`, with
+an empty home folder, an empty build folder and `SIGNOFF_RECORD=1`
+(runs/2026-12-23-release-1.3.rst). The project's own checks ran in the same
+run, on the same layouts and the sign-off runs' extraction; the last column
+names the step. Its two power target steps stopped on the spare cells' open
+outputs, and the hand-off check failed on them too. `e3649f6` and the
+release commit `e4455ce` mend those two scripts alone; the power steps were
+run again at `e3649f6`, and `make handoff` and `make handoff-check` at
+`e4455ce`, on the same build. The release was not built again from an empty
+folder. The rate and latency rows come
+from the testbench on the RTL, which is the same at both grades. Power rests
+on the memories' typical-only views, so it is an estimate. The drop rows give
+each level's sign-off figure and the same scaled to 1.25 times the grade's
+full load (doc/integration.rst). Crosstalk figures are the router's timing
+with coupling (c2) on the sign-off extraction; in functional mode the scan
+data pins and scan outputs are judged in shift mode instead (doc/plan.rst,
+Crosstalk).
 
 ### Grade 8533, 1,066.7 MHz
 
 | target | limit | measured | from |
 |---|---|---|---|
 | `ctr_part_8533` sign-off | SIGNOFF PASS, with `--record` | PASS, 28 checks | `signoff-part-8533` |
-| `ctr_part_8533` setup at SS, hold at FF | not negative | +49.9 ps, +4.9 ps | same |
-| `ctr_part_8533` static drop | 0.5% | 0.27% at sign-off, 0.38% at 1.25 times full load | same, `targets` |
+| `ctr_part_8533` setup at SS, hold at FF | not negative | +80.9 ps, +10.0 ps | same |
+| `ctr_part_8533` static drop | 0.5% | 0.43% at sign-off, **0.62% at 1.25 times full load** (open) | same, `targets` |
 | `ctr_top_8533` sign-off | SIGNOFF PASS, with `--record` | PASS, 30 checks | `signoff-top-8533` |
-| `ctr_top_8533` setup at SS, hold at FF | not negative | +76.0 ps, +10.4 ps | same |
-| `ctr_top_8533` static drop at the bumps | 1.9% | 1.03% at sign-off, 1.47% at 1.25 times full load | same, `targets` |
-| flat setup at SS, hold at FF, functional mode | not negative | +49.9 ps, +9.7 ps | `flat-timing-8533` |
-| flat setup at SS, hold at FF, shift mode | not negative | +777.0 ps, +9.7 ps | same |
-| global skew, flat over both levels | at most 100 ps | 56.2 ps SS, 44.6 ps FF (22,903 clock pins) | same |
-| idle standard-cell power | at most 15% of full load | 0.86% (0.74 mW of 86.03 mW) | `targets-8533` |
-| quarter-load standard-cell power | at most 40% of full load | 36.6% | same |
+| `ctr_top_8533` setup at SS, hold at FF | not negative | +66.5 ps, +12.4 ps | same |
+| `ctr_top_8533` static drop at the bumps | 1.9% | 1.04% at sign-off, 1.49% at 1.25 times full load | same, `targets` |
+| crosstalk, `ctr_part` setup at SS | not negative | +33.8 ps (+80.9 without coupling) | `crosstalk-8533` |
+| crosstalk, `ctr_part` hold at FF | not negative | **-54.9 ps**, 898 ends (open) | same |
+| crosstalk, `ctr_top` setup at SS | not negative | **-56.0 ps**, 43 input port ends (open) | same |
+| crosstalk, `ctr_top` hold at FF | not negative | **-61.9 ps**, 1,209 ends (open) | same |
+| flat setup at SS, hold at FF, functional mode | not negative | +63.1 ps, +10.0 ps | `flat-timing-8533` |
+| global skew, flat over both levels | at most 100 ps | 50.5 ps SS, 40.4 ps FF (22,903 clock pins) | same |
+| idle standard-cell power | at most 15% of full load | 1.06% (0.94 mW of 88.01 mW) | `targets-8533` |
+| quarter-load standard-cell power | at most 40% of full load | 36.8% | same |
 | quarter-load memory power | at most 40% of full-load memory power | 28.3% (33.9 against 119.9 mW) | same (estimate) |
-| current per bump at 1.25 times full load | (for integration) | 10.2 mA | same |
+| current per bump at 1.25 times full load | (for integration) | 10.3 mA | same |
 
 ### Grade 7500, 937.5 MHz
 
 | target | limit | measured | from |
 |---|---|---|---|
 | `ctr_part` sign-off | SIGNOFF PASS | PASS, 28 checks | `signoff-part` |
-| `ctr_part` setup at SS, hold at FF | at least +45 ps, not negative | +152.6 ps, +4.9 ps | same |
-| `ctr_part` static drop | 0.5% | 0.23% at sign-off, 0.33% at 1.25 times full load | same, `targets` |
+| `ctr_part` setup at SS, hold at FF | at least +45 ps, not negative | +135.1 ps, +10.0 ps | same |
+| `ctr_part` static drop | 0.5% | 0.38% at sign-off, **0.54% at 1.25 times full load** (open) | same, `targets` |
 | `ctr_top` sign-off | SIGNOFF PASS | PASS, 30 checks | `signoff-top` |
-| `ctr_top` setup at SS, hold at FF | at least +45 ps, not negative | +205.2 ps, +10.4 ps | same |
-| `ctr_top` static drop at the bumps | 1.9% | 0.91% at sign-off, 1.29% at 1.25 times full load | same, `targets` |
-| flat setup at SS, hold at FF, functional mode | not negative | +179.1 ps, +9.7 ps | `flat-timing-7500` |
-| global skew, flat over both levels | at most 100 ps | 56.2 ps SS, 44.6 ps FF | same |
-| standard-cell power at full load | below 77.76 mW (release 1.0) | 75.66 mW | `targets-7500` |
-| idle standard-cell power | at most 15% of full load | 0.91% (0.69 mW) | same |
-| quarter-load standard-cell power | at most 40% of full load | 36.7% | same |
+| `ctr_top` setup at SS, hold at FF | at least +45 ps, not negative | +195.7 ps, +12.4 ps | same |
+| `ctr_top` static drop at the bumps | 1.9% | 0.91% at sign-off, 1.31% at 1.25 times full load | same, `targets` |
+| crosstalk, setup at SS, `ctr_part` / `ctr_top` | not negative | +113.1 ps / +76.2 ps | `crosstalk-7500` |
+| crosstalk, hold at FF, `ctr_part` / `ctr_top` | not negative | **-54.9 ps / -61.9 ps** (open) | same |
+| flat setup at SS, hold at FF, functional mode | not negative | +192.3 ps, +10.0 ps | `flat-timing-7500` |
+| standard-cell power at full load, spares included | below 77.76 mW (release 1.0) | 77.42 mW (77.42 without spares; the spares take 1.8 uW) | `targets-7500` |
+| idle standard-cell power | at most 15% of full load | 1.15% (0.89 mW) | same |
+| quarter-load standard-cell power | at most 40% of full load | 36.8% | same |
 | quarter-load memory power | at most 40% of full-load memory power | 28.7% (30.4 against 106.0 mW) | same (estimate) |
-| current per bump at 1.25 times full load | (for integration) | 9.0 mA | same |
+| current per bump at 1.25 times full load | (for integration) | 9.1 mA | same |
 
 ### Both grades
 
@@ -80,47 +93,123 @@ load (doc/integration.rst).
 | rate on random IDs | at most 7.0 cycles a candidate | 5.36 | sign-off figure `bench_cycles_per_candidate` |
 | latency, last lookup issue to score | at most 24 cycles (28 from the fourth beat) | 21 from the fourth beat | testbench `window` (RTL unchanged) |
 | die area, `ctr_part` / `ctr_top` | at most 27,150 / 168,940 um^2 | 27,148.9 / 168,937.9 um^2 | sign-off goals |
-| registers on port paths from their level's mean arrival | at most 46.9 ps, SS and FF | 18.6 ps top, 10.4 ps partition | `flat-timing`, clock stage |
-| memory clock pins from their partner registers' mean | at most 20 ps | 20.0 ps at worst (bank 1 of `u_part0`, FF) | `flat-timing` |
-| placed cells, whole block | at most 145,000 | 134,567 | `cell-counts` |
-| hold buffers, partition / top / whole block | at most 1,213 / 5,000 / 6,413 | 847 / 2,777 / 6,165 | same |
-| top's repair buffers | cut what the faster clock does not need | 4,047 (release 1.1: 10,846) | `buffer-classes` |
-| flops behind clock gates | at least 95% | 99.61% (22,833 of 22,923) | `targets` |
-| SLVT share | at most 25% of instances | 6.89% (9,266 of 134,567) | same |
+| registers on port paths from their level's mean arrival | at most 46.9 ps, SS and FF | 16.1 ps top, 9.8 ps partition | `flat-timing`, clock stage |
+| memory clock pins from their partner registers' mean | at most 16 ps | 15.5 ps at worst (bank 0 of `u_part1`, FF); 10.2 ps at SS | `flat-timing` |
+| placed cells, whole block, spares included | at most 145,000 | 142,064 (140,684 without spares) | `cell-counts` |
+| hold buffers, partition / top / whole block | at most 1,213 / 5,000 / 6,413 | 886 / 3,358 / **6,902** (whole block open) | same |
+| every register within 50 um of a spare group | at most 50 um | 38.1 um partition, 34.2 um top (9 and 24 groups) | `floorplan-rules` |
+| flops behind clock gates | at least 95% | 98.83% with spares, 99.61% without | `targets` |
+| SLVT share | at most 25% of instances | 16.92% with spares (24,044 of 142,064), 17.09% without | same |
 | macros enabled in idle cycles, banks enabled without a read | none | none | same |
 | memory clock edges, power windows and every testbench run | equal to accesses | equal | `targets`, `clock-checks` (seen failing by `clock-checks-faults`) |
-| scan chains | at most 300 flops, within 10% | 103 chains of 221 to 223 | `scan-shift` |
-| final partition against its RTL | equivalent | equivalent | `equiv-final-part` |
+| synchronizers beside their launching register or pin | a few um | 1.2 to 3.6 um | top placement stage |
+| scan chains | at most 300 flops, within 10% | 103 chains of 221 to 223, no spare flop on one | `scan-shift` |
+| final partition against its RTL, spares in | equivalent | equivalent | `equiv-final-part` |
 | no control output unknown after reset | none | none, RTL and final netlists | `reset-xcheck`, `reset-xcheck-netlist` |
 | memory test on the final netlist | passes | passes | sign-off `gatesim` (`+test=bist`, `+test=bist_fault`) |
-| timing views against the netlists | within 10 ps | within 8.1 ps, 579 ports, 6 views | `timing-views-check` |
-| hand-off set read by the kit alone | HANDOFF-CHECK PASS | PASS, 32 files | `make handoff-check` |
+| timing views against the netlists | within 10 ps | within 6.6 ps, 579 ports, 6 views | `timing-views-check` |
+| hand-off set read by the kit alone | HANDOFF-CHECK PASS | PASS, 31 files, tree clean at `e4455ce` | `make handoff-check` |
 
 ### Placed size
 
 The plan estimated about 125,000 placed cells; the limit is 145,000. The
-final layouts hold 134,567 (`make cell-counts`, from the final DEF files;
-synthesis counts from the sign-off figure `synth_cells`).
+final layouts hold 142,064 (`make cell-counts`, from the final DEF files of
+the release run; synthesis counts from the sign-off figure `synth_cells`).
 
 | cells | `ctr_part` | `ctr_top` own | whole block |
 |---|---|---|---|
 | synthesis | 21,661 | 29,262 | 115,906 |
-| logic after layout | 21,555 | 29,174 | 115,394 |
-| port buffers | 427 | 572 | 2,280 |
-| repair buffers | 767 | 4,047 | 7,115 |
-| hold buffers | 847 | 2,777 | 6,165 |
-| clock tree | 298 | 2,421 | 3,613 |
-| **placed cells** | **23,894** | **38,991** | **134,567** |
+| logic after layout | 21,845 | 29,293 | 116,673 |
+| spares | 207 | 552 | 1,380 |
+| port buffers | 433 | 490 | 2,222 |
+| repair buffers | 1,458 | 5,585 | 11,417 |
+| hold buffers | 886 | 3,358 | 6,902 |
+| clock tree | 334 | 2,134 | 3,470 |
+| **placed cells** | **25,163** | **41,412** | **142,064** |
 | taps | 4,700 | 9,080 | 27,880 |
-| fill | 379,389 | 1,545,184 | 3,062,740 |
+| fill | 375,537 | 1,541,289 | 3,043,437 |
 | memories | 8 | 8 | 40 |
 
 The whole block counts the top once and the partition four times. Placed
-cells are logic, buffers and the clock tree, as the sign-off figure
+cells are logic, spares, buffers and the clock tree, as the sign-off figure
 `placed_cells` counts them; taps, fill and memories are listed apart. The
 clock tree counts every cell that the clock stage names `clk_`, the
 hand-placed trunk and the delay cells included. `make buffer-classes` sorts
 the hold and repair buffers by the path they serve.
+
+## Release 1.3
+
+Release 1.3 is commit `e4455ce`: the layouts and sign-off of `64760d8`,
+whose clean run it follows with two mended check scripts. It prepares the base layers for tapeout:
+crosstalk is analysed at both levels and grades, the nets that must not
+glitch are protected, spare cells stand ready for metal-only changes, and
+the two margins that sat at their limits are mended
+(runs/2026-12-23-crosstalk-start.rst, runs/2026-12-23-spares.rst,
+runs/2026-12-23-crosstalk-closure.rst, runs/2026-12-23-release-1.3.rst).
+Function, RTL, ports, outlines, grades and the locked limits are as in
+release 1.2.
+
+Closed:
+
+- `make crosstalk GRADE=...` times both levels' final layouts on the
+  sign-off extraction with the router's coupling factor at 2 and at 1, every
+  other factor fixed, setup at SS and hold at FF in both modes. It lists the
+  nets with the largest delta with their length, layers and neighbours, every
+  clock domain crossing's wire, and a bound for what the abstracts hide, and
+  fails on a missing input or an unread line. `make signoff` runs it at both
+  grades.
+- Every layout stage times with coupling, so setup repair sizes drivers and
+  adds repeaters where crosstalk breaks a path. The partition's setup with
+  coupling went from -144.1 ps to +33.8 ps at the 8533 grade, at no cost
+  without it (+49.9 to +80.9 ps at sign-off).
+- Resets, `scan_en`, `test_mode`, clock gate enables, the memories' chip
+  enable, write enable and address, every clock net and the TAP/core
+  crossings are routed at double spacing, and the top's clock trunk to the
+  partition pins at double width and spacing. Each synchronizer's first flop
+  is placed and fixed beside its launching register or pin (1.2 to 3.6 um).
+  The router's noise cures are off at both levels.
+- Spare groups of 21 LVT cells (inverters, NAND2, NOR2, AOI22, OAI22, XOR2,
+  buffers, two scan flops, a flop with asynchronous set and reset, a clock
+  gate) with tie cells: 9 in the partition and 24 at the top, 1,380 cells,
+  every register within 50 um of a group, checked by `check-floorplan` in CI.
+  Their places are in doc/integration.rst, and the pictures outline them.
+- Memory clock pins land within 16 ps of their partner registers, and the
+  partition's egress ports take no hold buffer: the route and ECO stages now
+  read the constraints on the wires, so the port budgets count from
+  sign-off's reference register.
+
+Open, with the reason:
+
+- Hold at FF with crosstalk: -54.9 ps in the partition and -61.9 ps at the
+  top at both grades. The router's coupling hastens every early edge on a
+  long net, by up to 100 ps along the memories' write data broadcast, and
+  each of three flows that closed it took 2,233 to 4,441 hold buffers a
+  partition against the ceiling of 1,213 (runs/2026-12-23-crosstalk-closure.rst).
+  Hold is repaired on the tables.
+- Setup at SS with crosstalk at the top: -56.0 ps at the 8533 grade on 43
+  input port paths (`s_axis_tuser` into the ingress registers), which carry
+  the hold buffers that the ports' minimum delay asks for; the analysis also
+  reads port paths up to 28 ps worse than sign-off.
+- The partition's static drop at 1.25 times full load: 0.62% at the 8533
+  grade and 0.54% at the 7500 grade, against its share of 0.5% (release
+  1.2: 0.38%). Its sign-off drop rose from 0.27% to 0.43% with the power
+  of the crosstalk-aware repair (more SLVT cells and larger drivers); the
+  grid was not changed.
+- Hold buffers in the whole block: 6,902 against 6,413. The partition's 207
+  egress buffers went, the top now pads the partition boundary (814), and
+  the crosstalk-aware setup repair leaves faster paths to pad; another
+  placement draw gave 8,793.
+- The crosstalk analysis is the router's model on each level's abstracts;
+  no glitch analysis exists here, so the nets without timing windows are
+  protected by spacing instead.
+- Carried over from release 1.2: the sums of eight squares end in a
+  majority-cell carry chain, not a parallel-prefix adder; typical-only
+  memory views, so their timing and power are estimates; the sign-off DRC
+  deck covers part of each die's windows; flat shift timing leaves
+  `test_mode` free, a superset of shift mode; no metal fill; estimated
+  antenna areas; the same parasitics at SS, TT and FF; the clock gate checks
+  as make targets; mutant survivors (10 at the top, 16 and 19 in the
+  partition, argued in runs/2026-12-21-mutants-second.rst).
 
 ## Release 1.2
 
@@ -252,8 +341,9 @@ gates.
 - `doc/plan.rst`: the plan (structure, sizes, floorplan, clocks, power, test).
 - `doc/interface.rst`: ports, packets, registers, number formats and ordering,
   enough to verify from.
-- `doc/integration.rst`: placement, views, clocks, budgets, test and power,
-  for the chip team.
+- `doc/integration.rst`: placement, spare groups, routing rules, views,
+  clocks, budgets, test and power, for the chip team; `doc/spare_groups.rst`
+  is generated by `make spare-groups`.
 - `doc/design_review.rst`: the review cases and what covers each.
 - `runs/`: the run table (`runs/runs.csv`), the sign-off figures
   (`runs/signoff.csv`) and a record of each run that decided something.
@@ -281,6 +371,8 @@ netlists for the abstracts' antenna areas.
     make handoff-check  # reads that set with the kit alone
     make bench          # the testbench's runs on the RTL
     make check-model    # the reference model's own test
+    make crosstalk      # crosstalk on the final layouts and the sign-off extraction (GRADE=...)
+    make spare-groups   # the spare groups' places for the integration notes
     make grades         # writes each grade's constraints and design descriptions
     make grades-check   # fails when one of them is stale
 
@@ -298,10 +390,12 @@ top's sign-off run, which `make signoff` runs first.
 |---|---|---|
 | four-state reset | `xcheck`, `xcheck-netlist` | no control output unknown after reset, RTL and netlists |
 | scan shift | `scan-shift` | a pattern through every chain, inverted per stage |
-| flat timing and global skew | `flat-timing` | both levels' netlists and parasitics, both modes, SS and FF, at the grade's period; port registers within 46.9 ps and memory clock pins within 20 ps of their means |
+| flat timing and global skew | `flat-timing` | both levels' netlists and parasitics, both modes, SS and FF, at the grade's period; port registers within 46.9 ps and memory clock pins within 16 ps of their means |
+| crosstalk | `crosstalk` | both levels with the router's coupling at 2 and at 1 on the sign-off extraction, setup at SS and hold at FF, both modes; the nets with the largest delta, the crossings' wires, what the abstracts hide |
 | grade files | `grades-check` | each grade's generated constraints and design descriptions match `designs/grades.mk` |
 | gating, Vt, macro enables, power ratios | `targets` | the power and gating targets, and the power figures for integration |
-| floorplan and scan rules | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers |
+| floorplan and scan rules | `check-floorplan` | utilization, keep-outs, pin sides, macro orientation, chains, layers; every register within 50 um of a spare group, and each group whole, tied and off the chains (seen failing with a group removed) |
+| placed size | `cell-counts` | cells by class, spares apart; hold buffers at most 1,213 a partition, 5,000 at the top and 6,413 in the whole block, placed cells at most 145,000 (seen failing with a lowered ceiling) |
 | timing views | `validate-views`, `views-pessimism` | each view against the netlists, and what the views leave out |
 | hand-off set | `handoff-check`, `handoff-faults` | the set read as an integrator would, and seen failing on broken copies |
 | memory clock gates | `clock-checks`, `clock-checks-faults`, `clock-mutants` | each memory's clock edges equal its accesses, the root gate quiet while asleep; seen failing on gates held open; gate enable mutants killed |
