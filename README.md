@@ -17,10 +17,11 @@ The block is built for two speed grades from one layout of each level: the
 both. The sign-off configurations are `ctr_part` and `ctr_top` for the 7500
 grade and `ctr_part_8533` and `ctr_top_8533` for the 8533 grade.
 
-**Status: release 1.3, both levels signed off at both grades, three
+**Status: release 1.3, both levels signed off at both grades, four
 targets of the release open.** `ctr_part`, `ctr_top`, `ctr_part_8533` and
 `ctr_top_8533` each give `SIGNOFF PASS` in a whole run of the sign-off
-command with `--record`, from a clean checkout of the release commit. Not
+command with `--record`, from a clean checkout of `64760d8`, whose layouts
+the release commit `e4455ce` keeps. Not
 met, and listed in `signoff/pending`: hold at FF with crosstalk at both
 levels, setup at SS with crosstalk on the top's input port paths at the 8533
 grade, the whole block's hold-buffer ceiling, and the partition's static
@@ -140,7 +141,8 @@ the hold and repair buffers by the path they serve.
 ## Release 1.3
 
 Release 1.3 is commit `e4455ce`: the layouts and sign-off of `64760d8`,
-whose clean run it follows with two mended check scripts. It prepares the base layers for tapeout:
+whose clean run it follows with two mended check scripts. It prepares the
+base layers for tapeout:
 crosstalk is analysed at both levels and grades, the nets that must not
 glitch are protected, spare cells stand ready for metal-only changes, and
 the two margins that sat at their limits are mended
