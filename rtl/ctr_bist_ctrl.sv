@@ -74,8 +74,10 @@ module ctr_bist_ctrl
           end
         end
 
+        // An abort while held back also waits for the request's place, so
+        // earlier packets see tables_valid as it was.
         HOLD: begin
-          if (!run_sync) begin
+          if (drained && !run_sync) begin
             state <= STOP;
           end else if (drained) begin
             state      <= RUN;

@@ -3,6 +3,7 @@ module ctr_ingress (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         awake,
+  input  logic         hold_request,    // memory test waiting for its place
 
   // INGRESS PINS
   input  logic [255:0] s_axis_tdata,
@@ -17,7 +18,8 @@ module ctr_ingress (
   output logic [39:0]  beat_user,
   output logic         beat_last,
   input  logic         beat_taken,
-  output logic         occupied
+  output logic         occupied,
+  output logic         held             // closed at a packet boundary and empty
 );
 
   logic [1:0][255:0] entry_data;
@@ -27,11 +29,14 @@ module ctr_ingress (
   logic              write_pointer;
   logic              read_pointer;
   logic              room;            // registered, so tready leaves a flop
+  logic              packet_open;     // a packet has begun at the pins
+  logic              closed;
+  logic              open_next;
   logic              accept;
   logic              take;
   logic [1:0]        valid_next;
 
-  assign s_axis_tready = room & awake;
+  assign s_axis_tready = room & awake & ~closed;
   assign accept        = s_axis_tvalid & s_axis_tready;
   assign take          = beat_valid & beat_taken;
 
@@ -59,15 +64,25 @@ module ctr_ingress (
     end
   end
 
+  // PACKET BOUNDARY
+  // A memory test request takes its place at the first packet boundary seen
+  // at the pins, so the port closes there and every beat taken before it is
+  // handled first.
+  assign open_next = accept ? !s_axis_tlast : packet_open;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid   <= '0;
       write_pointer <= 1'b0;
       read_pointer  <= 1'b0;
       room          <= 1'b0;
+      packet_open   <= 1'b0;
+      closed        <= 1'b0;
     end else begin
       entry_valid <= valid_next;
       room        <= ~&valid_next;
+      packet_open <= open_next;
+      closed      <= hold_request && !open_next;
       if (accept) begin
         write_pointer <= ~write_pointer;
       end
@@ -83,5 +98,6 @@ module ctr_ingress (
   assign beat_user  = entry_user[read_pointer];
   assign beat_last  = entry_last[read_pointer];
   assign occupied   = |entry_valid;
+  assign held       = closed && !occupied;
 
 endmodule

@@ -47,6 +47,7 @@ module ctr_parser
 
   // MEMORY TEST
   input  logic         hold_request,
+  input  logic         ingress_held,     // ingress closed at a boundary and empty
   output logic         drained
 );
 
@@ -146,14 +147,14 @@ module ctr_parser
   assign config_busy = cfg_valid || response_valid || drain_count != '0;
   assign quiet       = window_empty && egress_idle && !config_busy && !read_active;
 
-  assign candidate_start = ingress_valid && at_boundary && !hold_request && kind == KIND_CANDIDATE
+  assign candidate_start = ingress_valid && at_boundary && kind == KIND_CANDIDATE
                            && slot_free && space_one && (!config_wait || quiet);
-  assign config_start    = ingress_valid && at_boundary && !hold_request && kind > KIND_CANDIDATE
+  assign config_start    = ingress_valid && at_boundary && kind > KIND_CANDIDATE
                            && quiet;
-  assign discard_beat    = ingress_valid && at_boundary && !hold_request && kind == KIND_CONTINUE;
+  assign discard_beat    = ingress_valid && at_boundary && kind == KIND_CONTINUE;
   assign continue_beat   = ingress_valid && packet_open;
   assign ingress_taken   = candidate_start || config_start || discard_beat || continue_beat;
-  assign drained         = hold_request && at_boundary && quiet;
+  assign drained         = hold_request && ingress_held && at_boundary && quiet;
 
   // CANDIDATE BEATS
   assign candidate_beat = continue_beat && packet_kind == PACKET_CANDIDATE && !candidate_closed;

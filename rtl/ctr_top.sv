@@ -41,6 +41,7 @@ module ctr_top
   logic                                 reset_active;
   logic                                 rst_n_core;
   logic                                 rst_n_part;
+  logic                                 rst_n_egress;
   logic                                 gate_enable;
   logic                                 awake;
   logic                                 busy;
@@ -72,6 +73,7 @@ module ctr_top
   logic                                 ingress_last;
   logic                                 ingress_taken;
   logic                                 ingress_occupied;
+  logic                                 ingress_held;
   logic                                 beat_valid;
   logic [1:0]                           beat_index;
   logic [255:0]                         beat_ids;
@@ -254,6 +256,7 @@ module ctr_top
     .clk           (gated_clk),
     .rst_n         (rst_n_core),
     .awake         (awake),
+    .hold_request  (hold_request),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tvalid (s_axis_tvalid),
@@ -264,7 +267,8 @@ module ctr_top
     .beat_user     (ingress_user),
     .beat_last     (ingress_last),
     .beat_taken    (ingress_taken),
-    .occupied      (ingress_occupied)
+    .occupied      (ingress_occupied),
+    .held          (ingress_held)
   );
 
   // PARSER
@@ -302,6 +306,7 @@ module ctr_top
     .discard        (discard),
     .busy           (parser_busy),
     .hold_request   (hold_request),
+    .ingress_held   (ingress_held),
     .drained        (drained)
   );
 
@@ -404,9 +409,13 @@ module ctr_top
   );
 
   // EGRESS
+  // Egress leaves reset with the core but enters it with the idle
+  // controller, so m_axis_tvalid falls in the same cycle as s_axis_tready.
+  assign rst_n_egress = rst_n_core && !reset_active;
+
   ctr_egress u_egress (
     .clk            (gated_clk),
-    .rst_n          (rst_n_core),
+    .rst_n          (rst_n_egress),
     .token_valid    (lkp_done),
     .token_slot     (lkp_done_slot),
     .token_tag      (lkp_done_tag),
