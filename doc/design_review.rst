@@ -79,7 +79,9 @@ First review
        apart, so the TAP reads done with no fail: a false pass.
      - moderate
      - Only the request and ``done`` are synchronized. Fail and abort bits
-       are static while ``done`` is high and are a qualified crossing.
+       are a qualified crossing, sampled while ``done`` is high. A core reset
+       after a finished run sets ``aborted`` alone, one bit with a ``tck``
+       period to settle before it is shifted.
      - sign-off crossings check, ``bist``
    * - R8
      - A one-cycle core reset while idle reaches no gated flop, and in

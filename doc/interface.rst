@@ -368,7 +368,8 @@ Registers:
      - 2
      - R
      - 0
-     - bit 0 ``tables_valid``, bit 1 a memory test is running
+     - bit 0 ``tables_valid``, bit 1 is 1 from a memory test request until
+       its end
    * - 5
      - ``ERROR_COUNT``
      - 16
@@ -383,11 +384,13 @@ Registers:
      - beats dropped outside a packet, saturating
 
 Writes to ``STATUS``, ``ERROR_COUNT`` and ``DISCARD_COUNT`` are counted as
-written and change nothing. Reads return the register zero-extended. The
-tables, ``BIAS``, ``PAIR_SCALE`` and the sigmoid points keep their contents
-through a core reset and are unknown after power-up. ``tables_valid`` is
-cleared by every core reset and by every memory test, finished or aborted, and
-set only by a write of 1 to ``CONTROL``.
+written and change nothing. Reads return the register zero-extended.
+``ERROR_COUNT`` and ``DISCARD_COUNT`` count in packet order: a read returns
+the count of everything before it and nothing after it. The tables, ``BIAS``,
+``PAIR_SCALE`` and the sigmoid points keep their contents through a core reset
+and are unknown after power-up. ``tables_valid`` is set by a write of 1 and
+cleared by a write of 0 to ``CONTROL``, and is also cleared by every core
+reset and by every memory test, finished or aborted.
 
 Egress beats
 ------------
@@ -416,7 +419,8 @@ of the packets that caused them. A write that succeeds has no response.
      - 1
      - [31:0] tag, [47:32] words written, [55:48] code, [63:56] 0
 
-``m_axis_tlast`` is high on the last beat of each response.
+``m_axis_tlast`` is high on the last beat of each response. The error beat of
+a candidate with more than four beats may leave before its ``tlast``.
 
 Error codes:
 
@@ -436,7 +440,7 @@ Error codes:
        than one beat
      - write words are committed one by one as they arrive, up to the count;
        beats after the count are dropped up to ``tlast``; the error beat gives
-       the words written
+       the words written; a read with code 2 gives only the error beat
    * - 3
      - the header's words leave the address map or one row of it
      - the packet is dropped up to ``tlast``; nothing is written
@@ -450,8 +454,9 @@ Error codes:
        the score
 
 Where a packet meets several cases, the lowest code other than 5 is reported,
-and code 5 only when no other applies. Every error beat adds one to
-``ERROR_COUNT``. ``words written`` is 0 for every packet but a write.
+and code 5 only when no other applies. A write that meets codes 2 and 3
+writes nothing and reports code 2 with 0 words written. Every error beat adds
+one to ``ERROR_COUNT``. ``words written`` is 0 for every packet but a write.
 
 Hashing
 -------
@@ -593,7 +598,8 @@ Idle
 
 When the block has been empty for ``IDLE_HOLD`` cycles (no beat offered or
 held, no candidate, response or configuration in progress, no memory test),
-its clock stops. While it sleeps ``s_axis_tready`` is low. A high
+its clock stops. The clock stops ``IDLE_HOLD`` to ``IDLE_HOLD`` + 16 cycles
+after the last transfer, memory test or reset. While it sleeps ``s_axis_tready`` is low. A high
 ``s_axis_tvalid`` wakes it, and ``s_axis_tready`` then rises within 3 cycles.
 A beat offered in any cycle around the stop is either transferred and
 handled, or not transferred; none is lost. A memory test request and a core
@@ -626,21 +632,32 @@ The TAP follows IEEE 1149.1: a 4-bit instruction register, Capture-IR loads
 
 Data registers shift in and out least significant bit first. ``fail[b]`` for
 ``b`` = 0 to 7 is linear bank ``b``, and ``fail[8 + 8p + b]`` is bank ``b`` of
-partition ``p``. A fail bit is 1 when a read of that macro returned wrong data.
+partition ``p``. ``fail`` holds a result only after a finished run (``done``
+1, ``aborted`` 0), and a fail bit is then 1 when a read of that macro returned
+wrong data. Otherwise it is undefined.
 
-A run starts when ``run`` is written 1 over a 0. The request is held back
-until the current packet has ended, and then every earlier score leaves
-egress. Then all 40 macros run March C- at once (``w0; up r0 w1; up r1 w0;
-down r0 w1; down r1 w0; r0`` over the 256 words), while ingress waits. At the
+A run starts when ``run`` is written 1 over a 0. The request waits for the
+packet in progress at the ingress port and for every packet taken before it:
+ingress takes nothing more once that packet has ended, every packet taken is
+handled, and every earlier response leaves egress. Then all 40 macros run
+March C- at once (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0`` over
+the 256 words; ``w0`` and ``w1`` write all-zero and all-one words), while
+ingress waits. At the
 end ``done`` is 1, ``aborted`` 0, ``fail`` valid, ``tables_valid`` 0, and
 ingress resumes. ``done`` is 0 from the start of a run until its end.
-``aborted`` and ``fail`` are read only while ``done`` is 1.
+``aborted`` and ``fail`` are read only while ``done`` is 1. A run changes
+only the 40 macros and ``tables_valid``. The sigmoid points and the registers
+keep their values.
 
 Writing ``run`` to 0 before the end, or a TAP reset, aborts the run: the
 macros stop within a few cycles, ``done`` and ``aborted`` read 1, and
-``tables_valid`` is 0. A core reset sets ``done`` and ``aborted`` to 1 as
-well, and a ``run`` of 1 held through it does not start a run until it is
-written 0 and then 1. After a finished run every word of the embedding and
+``tables_valid`` is 0. An abort while the request is held back takes effect
+in the request's place: earlier packets are handled with ``tables_valid`` as it
+was, and ``done`` and ``aborted`` read 1 once their scores have left. Every
+core reset sets ``done`` and ``aborted`` to 1, also after a finished run. A
+``run`` of 1 held through a core reset does not start a run until it is
+written 0 and then 1, and a ``run`` written 1 while the core is in reset acts
+as one held through the reset. After a finished run every word of the embedding and
 linear tables reads 0. After an aborted run the tables hold a mix of old and
 March data. Either way they must be written again before ``tables_valid`` is
 set.

@@ -317,8 +317,13 @@ Crossings between ``tck`` and the core clock:
 - the memory test request, a level, by a two-flop synchronizer on the free
   core clock, so a request wakes an idle block;
 - ``done`` back to ``tck`` by a two-flop synchronizer;
-- ``aborted`` and the 40 fail bits, static while ``done`` is high, as a
-  qualified crossing.
+- ``aborted`` and the 40 fail bits as a qualified crossing, which the TAP
+  samples only while its synchronized ``done`` is high. The fail bits are
+  static then. ``aborted`` is too, except that a core reset after a finished
+  run sets it from 0 to 1 while ``done`` stays 1. That bit changes alone, and
+  the flop that captures it has a whole ``tck`` period to settle before it is
+  shifted, so a read gives either the finished run or the reset, and both
+  are true.
 
 Port budgets
 ------------
@@ -451,8 +456,8 @@ The partitions have M1/M2 rails, M5 and M6 straps and supply pins on M6. The
 top has the same grid in the spine, M7 straps at a fixed pitch over the whole
 die that join the partitions' M6 pins, and M8 and M9 straps. Bumps stand on a
 50 um pitch with VDD and VSS in a checkerboard, so each rail's nearest bumps
-are 70.7 um apart on the diagonal. A 415 x 456 um die holds 8 x 9 = 72 bump
-sites, 36 a rail. The top's drop analysis feeds several points on the M9
+are 70.7 um apart on the diagonal. The 392.04 x 430.92 um die holds 8 x 9 =
+72 bump sites, 36 a rail. The top's drop analysis feeds several points on the M9
 straps under each pad, and the partition's feeds the points where the top's
 M7 straps cross its M6 pins, so the drop along M6 between them is counted in
 the partition.

@@ -72,7 +72,9 @@ module ctr_tap
     end
   end
 
-  // Aborted and fail are static while done is high, so they are sampled only then.
+  // Aborted and fail are sampled only while done is high. A core reset after a
+  // finished run still sets aborted alone, and the capture flop has a tck
+  // period to settle before the bit is shifted.
   assign status_capture = done_sync ? {core_fail, core_aborted, 1'b1} : '0;
 
   // STATE MACHINE
