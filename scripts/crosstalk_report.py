@@ -4,7 +4,11 @@ import os
 import re
 import sys
 
+import pending
+
 LEVELS = ("ctr_part", "ctr_top")
+# Level names in the keys of the pending list
+LEVEL_KEYS = {"ctr_part": "part", "ctr_top": "top"}
 MODES = ("func", "shift")
 CHECKS = (("slow", "setup", "SS"), ("fast", "hold", "FF"))
 SUMMARY_KEYS = ("level", "mode", "constraints", "corner", "check", "coupling", "factors", "wns_ps", "tns_ps",
@@ -227,6 +231,8 @@ def read_layout(folder, level):
               "crossings": read_table(os.path.join(path, "crossings.tsv"), CROSSING_COLUMNS,
                                       ("distance_um", "wire_um", "wire_ff", "coupled_ff")),
               "crossing_check": read_keyed(os.path.join(path, "crossing_check.txt"), ("clocks", "listed", "unlisted"))}
+    if not layout["crossing_check"]["unlisted"].isdigit():
+        raise Unreadable(f"{path}/crossing_check.txt: unlisted is not a count")
     if level == "ctr_part":
         layout["pins"] = read_table(os.path.join(path, "pins.tsv"), PIN_COLUMNS, ("depth_um", "from_um", "to_um"))
     else:
@@ -281,7 +287,7 @@ def bit_range(names):
     return f"{bits[0]}..{bits[-1]}" if len(bits) > 1 else str(bits[0])
 
 
-def report(folder, grade, rules_path, signoff, pending):
+def report(folder, grade, rules_path, signoff, pending_list):
     sessions = {}
     for level in LEVELS:
         for mode in MODES:
@@ -289,7 +295,7 @@ def report(folder, grade, rules_path, signoff, pending):
                 sessions[level, mode, check] = read_session(folder, level, mode, corner, check)
     layouts = {level: read_layout(folder, level) for level in LEVELS}
     lateral, alone = read_rules(rules_path)
-    failures = []
+    checks = []
 
     # SUMMARY
     first = sessions["ctr_part", "func", "setup"]["runs"]["2"]
@@ -308,8 +314,10 @@ def report(folder, grade, rules_path, signoff, pending):
                      f"{quiet['failing']:.0f}", f"{coupled['failing']:.0f}",
                      f"{coupled['wns_ps'] - quiet['wns_ps']:.1f}",
                      "n/a" if reference is None else f"{reference:.1f}", f"{session['seconds']:.0f}"])
-        if coupled["wns_ps"] < 0:
-            failures.append((f"crosstalk-{check}", f"{level} {mode} {check}: WNS {coupled['wns_ps']:.1f} ps with coupling"))
+        checks.append((f"crosstalk-{LEVEL_KEYS[level]}-{grade}-{mode}-{check}",
+                       f"{level} {mode} {check}: WNS {coupled['wns_ps']:.1f} ps at {coupled['failing']:.0f} ends "
+                       f"with coupling", coupled["wns_ps"] < 0,
+                       [(coupled["wns_ps"], "ps", False), (coupled["failing"], "ends", True)]))
         if mode == "func":
             scan_rows.append([level, f"{check} {corner_name}", f"{quiet['scan_data_wns_ps']:.1f}",
                               f"{coupled['scan_data_wns_ps']:.1f}", f"{coupled['scan_data_failing']:.0f}"])
@@ -367,8 +375,10 @@ def report(folder, grade, rules_path, signoff, pending):
     for level in LEVELS:
         layout = layouts[level]
         check = layout["crossing_check"]
-        if int(check["unlisted"]) > 0:
-            failures.append(("crosstalk-crossings", f"{level}: {check['unlisted']} crossings that sign-off does not list"))
+        unlisted = int(check["unlisted"])
+        checks.append((f"crosstalk-{LEVEL_KEYS[level]}-{grade}-func-crossings",
+                       f"{level}: {unlisted} crossings that sign-off does not list", unlisted > 0,
+                       [(unlisted, "crossings", True)]))
         if not layout["crossings"]:
             print(f"{level}: no crossings; its registers see the clocks {check['clocks']}, and sign-off lists "
                   f"{check['listed']}.")
@@ -514,27 +524,24 @@ def report(folder, grade, rules_path, signoff, pending):
     print()
 
     # VERDICT
-    # A miss whose key stands in the pending list is still printed, as open.
-    unlisted = [text for key, text in failures if key not in pending]
-    for key, text in failures:
-        print(f"CROSSTALK {'OPEN' if key in pending else 'FAIL'} {text} ({key})")
-    if unlisted:
+    # Every miss and every row of the grade is printed. A miss is open while
+    # its row holds it, and fails when it is worse than the row.
+    verdicts = []
+    for key, text, misses, measured in checks:
+        verdict, note = pending_list.judge(key, misses, measured)
+        if verdict != "PASS":
+            print(f"CROSSTALK {verdict} {text}, {note} ({key})")
+        verdicts.append(verdict)
+    for text in pending_list.strays(lambda key: pending.grade_of(key) == grade):
+        print(f"CROSSTALK FAIL {text}")
+        verdicts.append("FAIL")
+    if "FAIL" in verdicts:
         return 1
-    if failures:
-        print(f"CROSSTALK OPEN grade {grade}: every miss is on the pending list")
+    if "OPEN" in verdicts:
+        print(f"CROSSTALK OPEN grade {grade}: every miss is held by its pending row")
         return 0
     print(f"CROSSTALK PASS grade {grade}: no negative slack with coupling")
     return 0
-
-
-def read_pending(path):
-    keys = set()
-    if path is None:
-        return keys
-    for line in read_lines(path):
-        if line.strip() and not line.startswith("#"):
-            keys.add(line.split()[0])
-    return keys
 
 
 def main():
@@ -547,7 +554,12 @@ def main():
     arguments = parser.parse_args()
     signoff = dict(item.split("=", 1) for item in arguments.signoff)
     try:
-        return report(arguments.folder, arguments.grade, arguments.rules, signoff, read_pending(arguments.pending))
+        pending_list = pending.PendingList(arguments.pending, "crosstalk")
+    except pending.Unreadable as error:
+        print(f"CROSSTALK FAIL cannot read the pending list: {error}")
+        return 2
+    try:
+        return report(arguments.folder, arguments.grade, arguments.rules, signoff, pending_list)
     except Unreadable as error:
         print(f"CROSSTALK FAIL cannot read the runs: {error}")
         return 2
