@@ -3,13 +3,13 @@ import json
 import re
 
 import netlist
+import pending
 
 POWER_KEYS = ("standard_cell_w", "macro_w", "standard_cell_leakage_w", "macro_leakage_w", "spare_w",
               "spare_leakage_w")
 RAILS = ("VDD", "VSS")
-# Keys of the drop targets in the pending list
-DROP_KEYS = {"ctr_top": "drop-top", "ctr_part": "drop-partition"}
-SUM_KEY = "drop-block"
+# Level names in the keys of the pending list (block for both levels together)
+LEVEL_KEYS = {"ctr_top": "top", "ctr_part": "part"}
 
 
 def read_power(path):
@@ -85,17 +85,6 @@ def read_drop(level, path):
     return float(drop), float(power)
 
 
-def read_pending(path):
-    keys = set()
-    if path is None:
-        return keys
-    with netlist.open_text(path) as file:
-        for line in file:
-            if line.strip() and not line.startswith("#"):
-                keys.add(line.split()[0])
-    return keys
-
-
 def pairs(entries, option):
     result = {}
     for entry in entries:
@@ -119,7 +108,8 @@ def main():
     parser.add_argument("--drop-budget", type=float, default=3.0, help="percent of the supply")
     parser.add_argument("--share", action="append", default=[],
                         help="LEVEL=percent of the supply that the level's drop may take at the load factor")
-    parser.add_argument("--pending", help="the project's pending list; a miss under its key is printed as open")
+    parser.add_argument("--grade", required=True, help="the speed grade of the power runs")
+    parser.add_argument("--pending", help="the project's pending list; a miss that its row holds is printed as open")
     parser.add_argument("--output", required=True)
     options = parser.parse_args()
 
@@ -137,7 +127,7 @@ def main():
         netlist.fail("no sign-off report")
     shares = {}
     for level, text in pairs(options.share, "--share").items():
-        if level not in DROP_KEYS:
+        if level not in LEVEL_KEYS:
             netlist.fail(f"--share names {level}, which has no key in the pending list")
         if not is_number(text) or float(text) <= 0.0:
             netlist.fail(f"--share {level}={text} is not a positive percentage")
@@ -147,7 +137,10 @@ def main():
             netlist.fail(f"no --share for {level}")
     if sum(shares.values()) > options.drop_budget + 1e-9:
         netlist.fail(f"the shares add up to {sum(shares.values()):g}%, above the {options.drop_budget:g}% budget")
-    pending = read_pending(options.pending)
+    try:
+        pending_list = pending.PendingList(options.pending, "drop")
+    except pending.Unreadable as error:
+        netlist.fail(str(error))
 
     figures = []
     for window, power in windows.items():
@@ -204,16 +197,20 @@ def main():
     # DROP TARGETS
     # Each level's drop at the load factor against its share, and the levels
     # together against the whole budget.
-    limits = [(DROP_KEYS[level], f"static drop of {level}", drop * scale, shares[level])
+    limits = [(LEVEL_KEYS[level], f"static drop of {level}", drop * scale, shares[level])
               for level, (drop, power) in drops.items()]
-    limits.append((SUM_KEY, f"static drop of {' and '.join(drops)}", total, options.drop_budget))
+    limits.append(("block", f"static drop of {' and '.join(drops)}", total, options.drop_budget))
     failed = 0
     print()
-    for key, label, value, limit in limits:
-        verdict = "PASS" if value <= limit else "OPEN" if key in pending else "FAIL"
+    for level, label, value, limit in limits:
+        key = f"drop-{level}-{options.grade}-func-static"
+        verdict, note = pending_list.judge(key, value > limit, [(value, "%", True)])
         failed += verdict == "FAIL"
         print(f"{verdict} {label} {value:.3f}% at {options.load_factor:g} times full load, "
-              f"at most {limit:g}% ({key})")
+              f"at most {limit:g}%{', ' + note if note else ''} ({key})")
+    for text in pending_list.strays(lambda key: pending.grade_of(key) == options.grade):
+        failed += 1
+        print(f"FAIL {text}")
     return 1 if failed else 0
 
 

@@ -1,6 +1,7 @@
 import argparse
 
 import netlist
+import pending
 
 
 def read_figures(path):
@@ -26,7 +27,13 @@ def main():
                         help="memory power at quarter load, percent of memory power at full load")
     parser.add_argument("--full-load-below", type=float, help="mW that full-load standard-cell power must stay below")
     parser.add_argument("--label", default="", help="netlist and parasitics, for the output")
+    parser.add_argument("--grade", required=True, help="the speed grade of the power runs")
+    parser.add_argument("--pending", help="the project's pending list; a miss that its row holds is printed as open")
     options = parser.parse_args()
+    try:
+        pending_list = pending.PendingList(options.pending, "power")
+    except pending.Unreadable as error:
+        netlist.fail(str(error))
 
     full = read_figures(options.workload)["standard_cell_w"]
     if full <= 0.0:
@@ -35,10 +42,12 @@ def main():
 
     status = 0
     if options.full_load_below is not None:
-        verdict = "PASS" if full * 1e3 < options.full_load_below else "FAIL"
+        key = f"power-block-{options.grade}-func-full-load"
+        verdict, note = pending_list.judge(key, full * 1e3 >= options.full_load_below, [(full * 1e3, "mW", True)])
         if verdict == "FAIL":
             status = 1
-        print(f"{verdict} full-load standard-cell power {full * 1e3:.4f} mW, limit < {options.full_load_below:g} mW")
+        print(f"{verdict} full-load standard-cell power {full * 1e3:.4f} mW, limit < {options.full_load_below:g} mW"
+              f"{', ' + note if note else ''} ({key})")
     for name, path, limit in (("idle", options.idle, options.idle_limit),
                               ("quarter-load", options.quarter, options.quarter_limit)):
         power = read_figures(path)["standard_cell_w"]
@@ -62,6 +71,9 @@ def main():
         status = 1
     print(f"{verdict} quarter-load memory power {ratio:.2f}% of full load ({memory_quarter * 1e3:.4f} mW "
           f"against {memory_full * 1e3:.4f} mW), limit <= {limit:g}%")
+    for text in pending_list.strays(lambda key: pending.grade_of(key) == options.grade):
+        status = 1
+        print(f"FAIL {text}")
     return status
 
 

@@ -185,7 +185,7 @@ targets-power: $(TARGET_POWER)
 	$(call judge,$(TARGET_GRADE_DIR)/power.txt,python3 scripts/power_ratios.py --label "$(TARGET_LABEL) at grade $(GRADE)" \
 	  $(if $(TARGET_FULL_LOAD_MW_$(GRADE)),--full-load-below $(TARGET_FULL_LOAD_MW_$(GRADE))) \
 	  --workload $(TARGET_GRADE_DIR)/power_workload.txt --quarter $(TARGET_GRADE_DIR)/power_quarter.txt \
-	  --idle $(TARGET_GRADE_DIR)/power_idle.txt)
+	  --idle $(TARGET_GRADE_DIR)/power_idle.txt --grade $(GRADE) --pending signoff/pending)
 
 # FIGURES FOR INTEGRATION
 # Leakage needs no parasitics, so the other corners take the full-load window
@@ -220,7 +220,7 @@ $(TARGET_GRADE_DIR)/power_figures.txt: $(TARGET_POWER) $(TARGET_LEAKAGE) $(TARGE
 	  $(foreach lib,$(TARGET_TT_LIBS),--liberty $(lib)) --bumps $(TARGET_BUMPS) \
 	  --signoff ctr_top=$(TARGET_TOP_REPORT) --signoff ctr_part=$(TARGET_PART_REPORT) \
 	  --share ctr_top=$(TARGET_DROP_SHARE_TOP) --share ctr_part=$(TARGET_DROP_SHARE_PART) \
-	  --pending signoff/pending --output $@ \
+	  --grade $(GRADE) --pending signoff/pending --output $@ \
 	  || { rm -f $@; exit 1; }
 
 targets-figures: $(TARGET_GRADE_DIR)/power_figures.txt
