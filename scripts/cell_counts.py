@@ -6,6 +6,8 @@ import argparse
 import re
 import sys
 
+import pending
+
 KINDS = ["logic", "spares", "port buffers", "repair buffers", "hold buffers", "ECO hold cells",
          "ECO other cells", "clock tree", "taps", "fill", "memories", "partitions"]
 
@@ -69,13 +71,6 @@ def count(path):
     return counts
 
 
-def read_pending(path):
-    if not path:
-        return set()
-    with open(path) as handle:
-        return {line.split()[0] for line in handle if line.strip() and not line.startswith("#")}
-
-
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--part", help="final DEF of ctr_part")
@@ -85,7 +80,7 @@ def main():
     parser.add_argument("--copies", type=int, default=4)
     parser.add_argument("--cells-block", type=int, default=145000,
                         help="most placed cells in the whole block, spares included")
-    parser.add_argument("--pending", help="the project's pending list; a miss under its key is printed as open")
+    parser.add_argument("--pending", help="the project's pending list; a miss that its row holds is printed as open")
     args = parser.parse_args()
     if not args.part and not args.top:
         parser.error("give --part, --top or both")
@@ -93,7 +88,10 @@ def main():
         parser.error("--part-cells goes with --top alone")
     if args.top and not args.part and args.part_cells is None:
         parser.error("the top alone needs --part-cells to judge the whole block")
-    pending = read_pending(args.pending)
+    try:
+        pending_list = pending.PendingList(args.pending, "cells")
+    except pending.Unreadable as error:
+        sys.exit(str(error))
 
     # LEVELS
     columns = []
@@ -130,11 +128,20 @@ def main():
     else:
         label = f"placed cells, whole block with {args.part_cells:,} a partition"
         cells = sum(top[k] for k in PLACED) + args.copies * args.part_cells
-    key = "placed-cells-block"
-    verdict = "PASS" if cells <= args.cells_block else "OPEN" if key in pending else "FAIL"
+    # The count is the same at every grade and mode. The partition alone gives
+    # a lower bound, which cannot show that the block's row is stale, so rows
+    # that it does not break are judged with the top.
+    key = "cells-block-placed"
+    misses = cells > args.cells_block
+    verdict, note = "PASS", ""
+    if misses or top:
+        verdict, note = pending_list.judge(key, misses, [(cells, "cells", True)])
     print()
-    print(f"{verdict} {label} {cells:,}, at most {args.cells_block:,} ({key})")
-    return 1 if verdict == "FAIL" else 0
+    print(f"{verdict} {label} {cells:,}, at most {args.cells_block:,}{', ' + note if note else ''} ({key})")
+    strays = pending_list.strays(lambda key: True) if top else []
+    for text in strays:
+        print(f"FAIL {text}")
+    return 1 if verdict == "FAIL" or strays else 0
 
 
 if __name__ == "__main__":
