@@ -200,7 +200,8 @@ scan-shift-top: scan-shift-part
 # FLAT TIMING
 # Both levels' final netlists and parasitics from their sign-off runs, each
 # partition copy with its own parasitics, in both modes at the slow and fast
-# corners. The four runs go side by side.
+# corners. The four runs go side by side. The memory clock pins that the
+# functional runs list over their limit are judged with the pending list.
 FLAT_DIR := $(BUILD)/flat/grade_$(GRADE)
 FLAT_PART_SIGNOFF ?= $(BUILD)/signoff/ctr_part$(GRADE_SUFFIX)
 FLAT_TOP_SIGNOFF ?= $(BUILD)/signoff/ctr_top$(GRADE_SUFFIX)
@@ -215,9 +216,12 @@ flat-timing:
 	    > $(FLAT_DIR)/$$run.log 2>&1 & \
 	done; wait
 	@grep -h '^FLAT' $(FLAT_DIR)/*.log
-	@for run in func-SS func-FF shift-SS shift-FF; do \
-	  grep -q '^FLAT PASS' $(FLAT_DIR)/$$run.log || { echo "flat timing $$run failed or did not finish"; exit 1; }; \
-	done
+	@status=0; \
+	for run in func-SS func-FF shift-SS shift-FF; do \
+	  grep -q '^FLAT PASS' $(FLAT_DIR)/$$run.log || { echo "flat timing $$run failed or did not finish"; status=1; }; \
+	done; \
+	python3 scripts/flat_memories.py --grade $(GRADE) --pending signoff/pending $(FLAT_DIR) || status=1; \
+	exit $$status
 
 # PLACED SIZE
 # Cells of each level by kind, and of the whole block with four partitions.

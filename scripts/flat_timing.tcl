@@ -195,9 +195,11 @@ foreach partition $partitions {
 # MEMORY CLOCK PINS
 # Each memory's clock pin must arrive within memory_limit of the mean arrival
 # of its partner registers, those that launch its inputs and capture its
-# outputs.
+# outputs. In functional mode every memory over the limit is listed, and
+# scripts/flat_memories.py judges the list against the pending list, so the
+# verdict below leaves the memories out.
 set memory_limit 16.0
-set memory_failed 0
+set memory_over {}
 set memory_worst 0.0
 set memory_worst_name ""
 set memories [get_cells -hierarchical -filter "ref_name =~ fakeram*"]
@@ -234,12 +236,17 @@ foreach memory $memories {
     set memory_worst $offset
     set memory_worst_name [get_full_name $memory]
   }
+  if {$offset > $memory_limit} {
+    lappend memory_over [get_full_name $memory] $offset
+  }
+}
+if {$mode eq "func"} {
+  foreach {name offset} $memory_over {
+    puts [format "FLAT %s %s memory_clock_pin %.1f ps %s" $mode $corner $offset $name]
+  }
 }
 puts [format "FLAT %s %s memory_clock_pins %.1f ps from their partner registers' mean at worst, over %d memories (limit %.0f), %s" \
   $mode $corner $memory_worst [llength $memories] $memory_limit $memory_worst_name]
-if {$mode eq "func" && $memory_worst > $memory_limit} {
-  set memory_failed 1
-}
 
 set port_failed 0
 foreach {level registers ports} $level_registers {
@@ -283,7 +290,7 @@ if {$setup < 0 || $hold < 0} {
 if {$mode eq "func" && $skew > $limit_skew} {
   set failed 1
 }
-if {$port_failed || $memory_failed} {
+if {$port_failed} {
   set failed 1
 }
 puts [expr {$failed ? "FLAT FAIL" : "FLAT PASS"}]
