@@ -223,6 +223,14 @@ flat-timing:
 	python3 scripts/flat_memories.py --grade $(GRADE) --pending signoff/pending $(FLAT_DIR) || status=1; \
 	exit $$status
 
+# PENDING ROWS
+# Each check that reads the pending list is run on small synthetic reports:
+# a miss that its row holds stays open, and a worse miss, a miss without a
+# row and a row whose check passes must each fail.
+.PHONY: pending-faults
+pending-faults:
+	python3 tests/pending/faults.py $(BUILD)/pending_faults
+
 # PLACED SIZE
 # Cells of each level by kind, and of the whole block with four partitions.
 # The table is printed even when the ceiling fails.

@@ -42,6 +42,7 @@ failed=$(grep -c . "$log_dir/failed" 2>/dev/null || echo 0)
 step part-8533-lock signoff run signoff/ctr_part_8533.toml --only lock,design --out build/signoff/ci_part_8533
 step top-8533-lock signoff run signoff/ctr_top_8533.toml --only lock,design --out build/signoff/ci_top_8533
 step grade-files make grades-check
+step pending-faults make pending-faults
 step check-model make check-model
 step clock-checks make clock-checks
 
