@@ -67,8 +67,9 @@ module ctr_ingress (
   // PACKET BOUNDARY
   // A memory test request takes its place at the first packet boundary seen
   // at the pins, so the port closes there and every beat taken before it is
-  // handled first.
-  assign open_next = accept ? !s_axis_tlast : packet_open;
+  // handled first. A beat of kind 0 outside a packet is dropped by the parser
+  // and opens none.
+  assign open_next = accept ? !s_axis_tlast && (packet_open || |s_axis_tuser[39:32]) : packet_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
