@@ -139,3 +139,14 @@ release-1.4,ctr_part,crosstalk c2,92.9,0,-4.5,,,27149,0207e67,7500
 release-1.4,ctr_top,crosstalk c2,60.8,0,-28.5,,,168938,0207e67,7500
 release-1.4,ctr_top,flat timing (failed: memory clock pin 23.5 ps),67.2,,9.7,,,168938,0207e67,8533
 release-1.4,ctr_top,flat timing (failed: memory clock pin 23.5 ps),196.4,,9.7,,,168938,0207e67,7500
+release-1.5,ctr_top,eco flow c2,-77.6,,-42.7,,0,168938,23aa9c5,8533
+release-1.5,ctr_part,sign-off,72.1,0,9.7,,0,27149,23aa9c5,8533
+release-1.5,ctr_part,sign-off,127.3,0,9.7,,0,27149,23aa9c5,7500
+release-1.5,ctr_top,sign-off,56.1,0,10.7,,0,168938,23aa9c5,8533
+release-1.5,ctr_top,sign-off,185.3,0,10.7,,0,168938,23aa9c5,7500
+release-1.5,ctr_part,crosstalk c2,36.1,0,-4.5,,,27149,23aa9c5,8533
+release-1.5,ctr_top,crosstalk c2,-65.8,-1788.9,-38.8,,,168938,23aa9c5,8533
+release-1.5,ctr_part,crosstalk c2,92.9,0,-4.5,,,27149,23aa9c5,7500
+release-1.5,ctr_top,crosstalk c2,68.9,0,-38.8,,,168938,23aa9c5,7500
+release-1.5,ctr_top,flat timing,49.4,,9.7,,,168938,23aa9c5,8533
+release-1.5,ctr_top,flat timing,178.6,,9.7,,,168938,23aa9c5,7500
