@@ -8,6 +8,18 @@ Douc-CTR interface specification, and the plan gives the floorplan and the
 clocks. Every figure below names the target that made it. The README names
 the commit and the run of the figures.
 
+Changes in release 1.5
+----------------------
+
+- ``m_axis_tvalid`` falls in the same cycle as ``s_axis_tready`` after
+  ``rst_n`` falls, and a memory test request closes the ingress port at the
+  next packet boundary (``s_axis_tready`` low) until the test ends, as the
+  interface specification states under Reset and Memory test.
+- The outline, pins, pin layers, supply pins, bumps and the partition's
+  layout are as in release 1.4. The top is laid out again, so its cells, its
+  ECO cells and the places of its spare groups differ. ``doc/spare_groups.rst``
+  gives the groups of both levels on the release layouts.
+
 Changes in release 1.4
 ----------------------
 
@@ -89,14 +101,15 @@ Routing rules and crosstalk
        - setup at SS, partition / top
        - hold at FF, partition / top
      * - 8533
-       - +33.8 / -56.0 ps
-       - -54.9 / -61.9 ps
+       - +36.1 / -65.8 ps
+       - -4.5 / -38.8 ps
      * - 7500
-       - +113.1 / +76.2 ps
-       - -54.9 / -61.9 ps
+       - +92.9 / +68.9 ps
+       - -4.5 / -38.8 ps
 
-  Hold with crosstalk and the top's input port paths at the 8533 grade are
-  not met; the README lists them.
+  Hold with crosstalk at both levels, and setup with crosstalk on the top's
+  stream input paths at the 8533 grade, are not met; the README lists
+  them.
 - The analysis times the partitions inside the top through a slow and a
   fast view that the partition writes under the router's coupling model
   (``ctr_part_ss_coupled.lib`` and ``ctr_part_ff_coupled.lib``), and through
