@@ -240,6 +240,14 @@ Figures
      - within 8.0 ps
      - within 6.6 ps
 
+Hand-off
+--------
+
+``make handoff`` at ``8ffa569`` (tree clean) wrote 32 files, and ``make
+handoff-check`` read them with the kit alone and passed (``HANDOFF-CHECK
+PASS``, 319 s); ``make handoff-faults`` was not run. CI (``.ci/run`` with an empty home folder, in a clone of
+``8ffa569``) passed 13 of 13 steps in 455 s.
+
 Not run or not checked
 ----------------------
 

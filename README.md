@@ -105,7 +105,7 @@ Crosstalk).
 | no control output unknown after reset | none | none, RTL and final netlists | `reset-xcheck`, `reset-xcheck-netlist` |
 | memory test on the final netlist | passes | passes | sign-off `gatesim` (`+test=bist`, `+test=bist_fault`) |
 | timing views against the netlists | within 10 ps | within 8.0 ps, 579 ports, 6 views | `timing-views-check` |
-| hand-off set read by the kit alone | HANDOFF-CHECK PASS | HANDOFF_RESULT | `make handoff-check` |
+| hand-off set read by the kit alone | HANDOFF-CHECK PASS | PASS, 32 files, tree clean at `8ffa569` | `make handoff-check` |
 
 ### Placed size
 
