@@ -599,11 +599,11 @@ Idle
 When the block has been empty for ``IDLE_HOLD`` cycles (no beat offered or
 held, no candidate, response or configuration in progress, no memory test),
 its clock stops. The clock stops ``IDLE_HOLD`` to ``IDLE_HOLD`` + 16 cycles
-after the last transfer, memory test or reset. While it sleeps ``s_axis_tready`` is low. A high
-``s_axis_tvalid`` wakes it, and ``s_axis_tready`` then rises within 3 cycles.
-A beat offered in any cycle around the stop is either transferred and
-handled, or not transferred; none is lost. A memory test request and a core
-reset also wake the block.
+after the last transfer, memory test or reset. While it sleeps
+``s_axis_tready`` is low. A high ``s_axis_tvalid`` wakes it, and
+``s_axis_tready`` then rises within 3 cycles. A beat offered in any cycle
+around the stop is either transferred and handled, or not transferred; none is
+lost. A memory test request and a core reset also wake the block.
 
 Memory test and TAP
 -------------------
@@ -642,25 +642,24 @@ ingress takes nothing more once that packet has ended, every packet taken is
 handled, and every earlier response leaves egress. Then all 40 macros run
 March C- at once (``w0; up r0 w1; up r1 w0; down r0 w1; down r1 w0; r0`` over
 the 256 words; ``w0`` and ``w1`` write all-zero and all-one words), while
-ingress waits. At the
-end ``done`` is 1, ``aborted`` 0, ``fail`` valid, ``tables_valid`` 0, and
-ingress resumes. ``done`` is 0 from the start of a run until its end.
-``aborted`` and ``fail`` are read only while ``done`` is 1. A run changes
-only the 40 macros and ``tables_valid``. The sigmoid points and the registers
-keep their values.
+ingress waits. At the end ``done`` is 1, ``aborted`` 0, ``fail`` valid,
+``tables_valid`` 0, and ingress resumes. ``done`` is 0 from the start of a run
+until its end. ``aborted`` and ``fail`` are read only while ``done`` is 1. A
+run changes only the 40 macros and ``tables_valid``. The sigmoid points and
+the registers keep their values.
 
 Writing ``run`` to 0 before the end, or a TAP reset, aborts the run: the
 macros stop within a few cycles, ``done`` and ``aborted`` read 1, and
-``tables_valid`` is 0. An abort while the request is held back takes effect
-in the request's place: earlier packets are handled with ``tables_valid`` as it
+``tables_valid`` is 0. An abort while the request is held back takes effect in
+the request's place: earlier packets are handled with ``tables_valid`` as it
 was, and ``done`` and ``aborted`` read 1 once their scores have left. Every
 core reset sets ``done`` and ``aborted`` to 1, also after a finished run. A
 ``run`` of 1 held through a core reset does not start a run until it is
 written 0 and then 1, and a ``run`` written 1 while the core is in reset acts
-as one held through the reset. After a finished run every word of the embedding and
-linear tables reads 0. After an aborted run the tables hold a mix of old and
-March data. Either way they must be written again before ``tables_valid`` is
-set.
+as one held through the reset. After a finished run every word of the
+embedding and linear tables reads 0. After an aborted run the tables hold a
+mix of old and March data. Either way they must be written again before
+``tables_valid`` is set.
 
 Meeting requests
 ----------------
