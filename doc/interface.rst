@@ -598,12 +598,12 @@ Idle
 
 When the block has been empty for ``IDLE_HOLD`` cycles (no beat offered or
 held, no candidate, response or configuration in progress, no memory test),
-its clock stops. The clock stops ``IDLE_HOLD`` to ``IDLE_HOLD`` + 16 cycles
-after the last transfer, memory test or reset. While it sleeps
-``s_axis_tready`` is low. A high ``s_axis_tvalid`` wakes it, and
-``s_axis_tready`` then rises within 3 cycles. A beat offered in any cycle
-around the stop is either transferred and handled, or not transferred; none is
-lost. A memory test request and a core reset also wake the block.
+its clock stops. It falls asleep, with ``s_axis_tready`` low, ``IDLE_HOLD`` to
+``IDLE_HOLD`` + 18 cycles after the last transfer, memory test or reset. A
+high ``s_axis_tvalid`` wakes it, and ``s_axis_tready`` then rises within 3
+cycles. A beat offered in any cycle around the stop is either transferred and
+handled, or not transferred; none is lost. A memory test request and a core
+reset also wake the block.
 
 Memory test and TAP
 -------------------
@@ -652,7 +652,7 @@ Writing ``run`` to 0 before the end, or a TAP reset, aborts the run: the
 macros stop within a few cycles, ``done`` and ``aborted`` read 1, and
 ``tables_valid`` is 0. An abort while the request is held back takes effect in
 the request's place: earlier packets are handled with ``tables_valid`` as it
-was, and ``done`` and ``aborted`` read 1 once their scores have left. Every
+was, and ``done`` and ``aborted`` read 1 once their responses have left. Every
 core reset sets ``done`` and ``aborted`` to 1, also after a finished run. A
 ``run`` of 1 held through a core reset does not start a run until it is
 written 0 and then 1, and a ``run`` written 1 while the core is in reset acts
@@ -678,7 +678,7 @@ Meeting requests
    * - a write, then a read of the same word in a later packet
      - the read returns the new word
    * - a memory test request in mid-packet
-     - the packet finishes first, then earlier scores drain
+     - the packet finishes first, then earlier responses drain
    * - a memory test request during a configuration packet
      - as above: after that packet
    * - core reset during a memory test
