@@ -402,7 +402,7 @@ set_max_transition $clock_slew [get_clocks core_clk] -clock_path
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_table_hold $hold_margin
+repair_hold_behind_ports $hold_margin
 remove_unloaded_buffers
 detailed_placement
 check_placement

@@ -124,10 +124,88 @@ set before_hold [cell_masters]
 # coupling model already hastens every early edge, and then on the tables
 # with the flow's margin for sign-off. Every delay keeps the setup slack with
 # coupling at SS, with both corners loaded.
+bar_port_wires
 set checks [list coupled 0 plain $eco_hold_margin]
 foreach {hold_timing hold_margin} $checks {
   hold_delays $delay_cells_fast $eco_setup_margin 8 $hold_timing $hold_margin
 }
+
+# HOLD WITHOUT ROOM
+# An end that still misses hold with coupling found no delay cell that its
+# setup slack at SS could take. Where the cell that drives the end's wire is a
+# weak inverter or buffer, coupling both hastens that wire at FF and slows it
+# at SS, so the cell is sized up once, and the delays are tried again.
+proc size_up_end_drivers {} {
+  coupled_hold_timing
+  set sized {}
+  foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    set pins [lreverse [[$end path] pins]]
+    set driver [lindex $pins end-1]
+    if {[get_property $driver direction] ne "output" || [get_property $driver is_port]} {
+      continue
+    }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {![regexp {^(INV|BUF)x(\d+)_(ASAP7_75t_\w+)$} [get_property $cell ref_name] -> kind size suffix]
+        || $size > 2 || $name in $sized} {
+      continue
+    }
+    set bigger [get_lib_cells -quiet */${kind}x[expr {$size + 1}]_$suffix]
+    if {![llength $bigger]} {
+      continue
+    }
+    replace_cell $cell [get_name [lindex $bigger 0]]
+    lappend sized $name
+    puts "eco: [get_full_name [lindex $pins end]] misses hold with coupling, $name sized up to [get_name [lindex $bigger 0]]"
+  }
+  return [llength $sized]
+}
+if {[size_up_end_drivers]} {
+  foreach {hold_timing hold_margin} $checks {
+    hold_delays $delay_cells_fast $eco_setup_margin 8 $hold_timing $hold_margin
+  }
+}
+
+# An end that misses still takes its delay on the first input along its path,
+# from the start, whose setup slack can take one: its first branch may stand
+# on a port's wire, where no delay goes. An end reached from several ports
+# shows one path at a time, so the rounds go on while delays are placed.
+proc delays_along_paths {delay_cells setup_margin rounds} {
+  set placed 0
+  for {set round 0} {$round < $rounds} {incr round} {
+    set count [delays_along_worst_paths $delay_cells $setup_margin]
+    incr placed $count
+    if {$count == 0} {
+      break
+    }
+  }
+  return $placed
+}
+
+proc delays_along_worst_paths {delay_cells setup_margin} {
+  coupled_hold_timing
+  set placed 0
+  foreach end [find_timing_paths -path_delay min -corner fast -slack_max 0 -group_path_count 100000 \
+                 -endpoint_path_count 1] {
+    set need [expr {-[$end slack] * 1e12}]
+    set pins [lreverse [[$end path] pins]]
+    set names [lmap pin $pins {get_full_name $pin}]
+    set first [lsearch -exact $names [get_full_name [get_property $end startpoint]]]
+    foreach pin [lrange $pins [expr {max($first, 0) + 1}] end] {
+      if {[get_property $pin direction] ne "input" || [get_property $pin is_port] || [get_property $pin is_clock]} {
+        continue
+      }
+      if {[delay_beside [get_full_name $pin] $delay_cells $need $setup_margin]} {
+        incr placed
+        puts "eco: [get_full_name [lindex $pins end]] takes its delay at [get_full_name $pin]"
+        break
+      }
+    }
+  }
+  return $placed
+}
+delays_along_paths $delay_cells_fast $eco_setup_margin 8
 remove_unloaded_buffers
 set delays [added_cells $before_hold]
 set repaired [lmap inst [added_cells $before_repair] {expr {$inst in $delays ? [continue] : $inst}}]

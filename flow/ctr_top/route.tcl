@@ -30,7 +30,7 @@ estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_table_hold $hold_margin
+repair_hold_behind_ports $hold_margin
 detailed_placement
 check_placement
 global_route -end_incremental

@@ -97,7 +97,12 @@ set gate_delay_cells {
   HB1xp67_ASAP7_75t_L 26.0
   BUFx2_ASAP7_75t_L 18.0
 }                                     ;# with their delay at SS into a gate's clock pin
-set target_share 0.97                 ;# of the spine's registers at or before the target arrival
+# The last 5% of the spine's registers sit behind 18 clock gates whose own
+# trees span registers spread along the spine, 121 to 174 ps from gate to
+# register at SS. At a share of 0.97 the target fell inside that tail, 11 ps
+# later than on release 1.4's placement, and every other gate and leaf was
+# delayed up to it (runs/2026-12-24-release-1.6.rst).
+set target_share 0.95                 ;# of the spine's registers at or before the target arrival
 set leaf_rounds 10
 set trunk_buffers 2                   ;# from the clock pin to the root gate
 set clock_slew 60
