@@ -177,6 +177,23 @@ $(TARGET_POWER) &: $(TARGET_SAIFS) $(TARGET_NETLISTS) $(TARGET_TOP_SPEF) $(TARGE
 	$(call power,TT,$(TARGET_SAIFS),$(TARGET_POWER),$(TARGET_SPEF),$(TARGET_GRADE_DIR)/power.log)
 	@grep -h "^parasitics\|^activity annotated\|^standard-cell power" $(TARGET_GRADE_DIR)/power.log
 
+# POWER BY KIND
+# The top's own standard-cell power in the full-load window, summed by the
+# kinds of make cell-counts, on the same netlists, parasitics and activity as
+# the power targets. A figure for tracing a change, not a target.
+TARGET_BY_KIND := $(TARGET_GRADE_DIR)/power_by_kind
+.PHONY: power-by-kind
+power-by-kind: $(TARGET_RUN_DIR)/workload.saif $(TARGET_NETLISTS) scripts/power_by_kind.tcl scripts/power_by_kind.py
+	@mkdir -p $(TARGET_GRADE_DIR)
+	PLATFORM_DIR=$(TARGET_PLATFORM) NETLISTS="$(TARGET_NETLISTS)" SAIF=$< SPEF="$(TARGET_SPEF)" \
+	  SCOPE=ctr_activity/tb/dut PERIOD_NS=$(TARGET_PERIOD) OUTPUT=$(TARGET_BY_KIND).report \
+	  timeout $(TARGET_POWER_WALL_S) sta -no_init -exit -threads 1 scripts/power_by_kind.tcl > $(TARGET_BY_KIND).log 2>&1 \
+	  || { grep -h "^FAIL\|Error" $(TARGET_BY_KIND).log; echo "power by kind failed, log in $(TARGET_BY_KIND).log"; exit 1; }
+	@cells=$$(sed -n 's/^power by kind: \([0-9]*\) cells.*/\1/p' $(TARGET_BY_KIND).log); \
+	test -n "$$cells" || { echo "power by kind: no cell count in $(TARGET_BY_KIND).log"; exit 1; }; \
+	python3 scripts/power_by_kind.py --cells $$cells $(TARGET_BY_KIND).report > $(TARGET_BY_KIND).txt; \
+	status=$$?; cat $(TARGET_BY_KIND).txt; exit $$status
+
 # At the mission's grade, full-load standard-cell power stays below release
 # 1.0's 77.76 mW.
 TARGET_FULL_LOAD_MW_7500 := 77.76
