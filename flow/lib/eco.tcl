@@ -442,8 +442,11 @@ proc hold_round {delay_cells setup_margin checks route_report quiet_script fill_
   foreach {hold_timing hold_margin} $checks {
     hold_delays $delay_cells $setup_margin 8 $hold_timing $hold_margin
   }
+  # The new cells are locked out and named only after detailed placement:
+  # named first, they took the names that the trimmed cells had left, were
+  # locked as old cells, and were then taken out for want of a site (all 153
+  # that release 1.5's layout lost so).
   set added [added_cells $masters]
-  name_eco_cells $added eco_hold
   set locked {}
   foreach inst [$block getInsts] {
     if {[dict exists $masters [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -463,11 +466,16 @@ proc hold_round {delay_cells setup_margin checks route_report quiet_script fill_
     puts "eco: [llength $off] new hold cells found no site near their pins and were taken out"
     set added [added_cells $masters]
   }
+  name_eco_cells $added eco_hold
+  set names [lmap inst $added {$inst getName}]
   check_placement
   global_route -end_incremental
   if {[llength $added] || $trimmed} {
     route_eco $route_report $quiet_script
-    set added [added_cells $masters]
+    set added [lmap name $names {
+      set inst [$block findInst $name]
+      expr {$inst eq "NULL" ? [continue] : $inst}
+    }]
   }
   filler_placement $fill_cells
   global_connect
