@@ -8,6 +8,15 @@ Douc-CTR interface specification, and the plan gives the floorplan and the
 clocks. Every figure below names the target that made it. The README names
 the commit and the run of the figures.
 
+Changes in release 1.6
+----------------------
+
+- The function, outline, pins, pin layers, supply pins, bumps, spare groups
+  and the partition's layout are as in release 1.5. The top is laid out
+  again from its placement: its clock tree reaches the registers earlier
+  (the spine's target arrival is lower), and its hold and ECO cells differ,
+  so its timing views differ from release 1.5's.
+
 Changes in release 1.5
 ----------------------
 
@@ -101,11 +110,11 @@ Routing rules and crosstalk
        - setup at SS, partition / top
        - hold at FF, partition / top
      * - 8533
-       - +36.1 / -65.8 ps
-       - -4.5 / -38.8 ps
+       - +36.1 / -6.0 ps
+       - -4.5 / -4.2 ps
      * - 7500
-       - +92.9 / +68.9 ps
-       - -4.5 / -38.8 ps
+       - +92.9 / +127.9 ps
+       - -4.5 / -4.2 ps
 
   Hold with crosstalk at both levels, and setup with crosstalk on the top's
   stream input paths at the 8533 grade, are not met; the README lists

@@ -150,3 +150,14 @@ release-1.5,ctr_part,crosstalk c2,92.9,0,-4.5,,,27149,23aa9c5,7500
 release-1.5,ctr_top,crosstalk c2,68.9,0,-38.8,,,168938,23aa9c5,7500
 release-1.5,ctr_top,flat timing,49.4,,9.7,,,168938,23aa9c5,8533
 release-1.5,ctr_top,flat timing,178.6,,9.7,,,168938,23aa9c5,7500
+release-1.6,ctr_top,eco flow c2,4.5,,0.0,,0,168938,5757ec3,8533
+release-1.6,ctr_part,sign-off,72.1,0,9.7,,0,27149,5757ec3,8533
+release-1.6,ctr_part,sign-off,127.3,0,9.7,,0,27149,5757ec3,7500
+release-1.6,ctr_top,sign-off (failed: levels),73.5,0,10.0,,0,168938,5757ec3,8533
+release-1.6,ctr_top,sign-off,202.7,0,10.0,,0,168938,5757ec3,7500
+release-1.6,ctr_part,crosstalk c2,36.1,0,-4.5,,,27149,5757ec3,8533
+release-1.6,ctr_top,crosstalk c2,-6.0,-12.9,-4.2,,,168938,5757ec3,8533
+release-1.6,ctr_part,crosstalk c2,92.9,0,-4.5,,,27149,5757ec3,7500
+release-1.6,ctr_top,crosstalk c2,127.9,0,-4.2,,,168938,5757ec3,7500
+release-1.6,ctr_top,flat timing,72.1,,9.7,,,168938,5757ec3,8533
+release-1.6,ctr_top,flat timing,201.3,,9.7,,,168938,5757ec3,7500

@@ -44,19 +44,19 @@ ctr_top,bench_power_end_ns,13947.3
 ctr_top,bench_power_start_ns,11947.7
 ctr_top,bench_quarter_end_ns,13660.3
 ctr_top,bench_quarter_start_ns,11660.7
-ctr_top,cell_area_um2,6983.02
+ctr_top,cell_area_um2,6967.65
 ctr_top,core_area_um2,55474.7
 ctr_top,die_area_um2,168938
 ctr_top,excepted_endpoints,184
 ctr_top,exceptions,10
-ctr_top,hold_slack_ns,0.010749
+ctr_top,hold_slack_ns,0.009985
 ctr_top,max_delays_ns,3.0667
 ctr_top,period_ns,1.0667
-ctr_top,power_mw,160.899
-ctr_top,setup_slack_ns,0.185257
+ctr_top,power_mw,160.622
+ctr_top,setup_slack_ns,0.202737
 ctr_top,synth_cells,29837
 ctr_top,timed_endpoints,39096
-ctr_top,wire_length_um,787074
+ctr_top,wire_length_um,784849
 ctr_top_8533,bench_cycles_per_candidate,5.362
 ctr_top_8533,bench_idle_end_ns,11960
 ctr_top_8533,bench_idle_start_ns,10202.2
@@ -64,16 +64,16 @@ ctr_top_8533,bench_power_end_ns,12261.1
 ctr_top_8533,bench_power_start_ns,10503.3
 ctr_top_8533,bench_quarter_end_ns,12008.7
 ctr_top_8533,bench_quarter_start_ns,10250.9
-ctr_top_8533,cell_area_um2,6983.02
+ctr_top_8533,cell_area_um2,6967.65
 ctr_top_8533,core_area_um2,55474.7
 ctr_top_8533,die_area_um2,168938
 ctr_top_8533,excepted_endpoints,184
 ctr_top_8533,exceptions,10
-ctr_top_8533,hold_slack_ns,0.010749
+ctr_top_8533,hold_slack_ns,0.009985
 ctr_top_8533,max_delays_ns,2.9375
 ctr_top_8533,period_ns,0.9375
-ctr_top_8533,power_mw,182.27
-ctr_top_8533,setup_slack_ns,0.056057
+ctr_top_8533,power_mw,27.8329
+ctr_top_8533,setup_slack_ns,0.073537
 ctr_top_8533,synth_cells,29837
 ctr_top_8533,timed_endpoints,39096
-ctr_top_8533,wire_length_um,787074
+ctr_top_8533,wire_length_um,784849

@@ -8,7 +8,7 @@ IDs on a 256-bit AXI4-Stream, looks each ID up in an embedding table (INT8, 32
 dimensions) and a linear table (BF16), computes a factorization-machine score,
 and returns the tag and a 16-bit sigmoid score on a 64-bit AXI4-Stream. It is
 built in ASAP7 as a top (`ctr_top`) with four copies of one hardened
-partition (`ctr_part`), 144,393 placed cells (1,380 of them spare cells for
+partition (`ctr_part`), 144,615 placed cells (1,380 of them spare cells for
 metal-only changes) and 40 SRAM macros.
 
 The block is built for two speed grades from one layout of each level: the
@@ -17,26 +17,29 @@ The block is built for two speed grades from one layout of each level: the
 both. The sign-off configurations are `ctr_part` and `ctr_top` for the 7500
 grade and `ctr_part_8533` and `ctr_top_8533` for the 8533 grade.
 
-**Status: release 1.5, with open items.** Release 1.5 repairs the egress
-reset window and the place of a memory test request at the ingress port, and
-lays out the top again for it (commit `23aa9c5`; record
-runs/2026-12-24-release-1.5.rst). On those layouts all four sign-off
-configurations, `ctr_part`, `ctr_top`, `ctr_part_8533` and `ctr_top_8533`,
-give `SIGNOFF PASS` with `--record`, and every step of `make signoff` passes,
-the crosstalk and power target steps with their misses held by their rows
-in `signoff/pending`. Not met, and listed there with their figures: hold
-with crosstalk at both levels, setup with crosstalk on the top's stream
-input paths at the 8533 grade, and the 7500 grade's full-load
-standard-cell power (78.21 mW against 77.76 mW). The layouts were built in
-the working copy's build folder from `23aa9c5`, which started empty, and
-were not rebuilt from a clean checkout for the record.
+**Status: release 1.6, with open items.** Release 1.6 lays out the top
+again, so that the stream inputs' crosstalk and the 7500 grade's power come
+back below release 1.4's figures (commit `5757ec3`; record
+runs/2026-12-24-release-1.6.rst). The function, the synthesis netlists and
+the partition's layout are release 1.5's. On these layouts `ctr_part`,
+`ctr_part_8533` and `ctr_top` give `SIGNOFF PASS` with `--record`.
+`ctr_top_8533` is not signed off: its run passed every check but `levels`,
+because the partition's GDS had been written again, with new dates and the
+same geometry, after the partition's runs; its power and drop then left the
+partitions out. A second run on the GDS that the partition's runs judged is
+listed as open. Not met, and listed in `signoff/pending` with their
+figures: hold with crosstalk at both levels (-4.5 ps partition, -4.2 ps
+top), setup with crosstalk on six of the top's stream input ends at the
+8533 grade (-6.0 ps), and the 7500 grade's full-load standard-cell power
+(77.85 mW against 77.76 mW). The layouts were built in the working copy's
+build folder, not from a clean checkout.
 
 ## Targets and results
 
-The rows come from `SIGNOFF_RECORD=1 make signoff` on the layouts of
-`23aa9c5`, with its later checks run by hand with the same targets
-(runs/2026-12-24-release-1.5.rst); the pending rows that hold the open
-misses are those of the commit that carries the record. The last column
+The rows come from the steps of `make signoff` on the layouts of
+`5757ec3`, run as the record describes (runs/2026-12-24-release-1.6.rst);
+the pending rows that hold the open misses are those of the commit that
+carries the record. The last column
 names the step. The rate and latency rows come from the testbench on the
 RTL, which is the same at both grades. Power rests on the memories'
 typical-only views, so it is an estimate. The drop rows give each level's
@@ -52,19 +55,19 @@ Crosstalk).
 |---|---|---|---|
 | `ctr_part_8533` sign-off | SIGNOFF PASS, with `--record` | PASS, 28 checks | `signoff-part-8533` |
 | `ctr_part_8533` setup at SS, hold at FF | not negative | +72.1 ps, +9.7 ps | same |
-| `ctr_top_8533` sign-off | SIGNOFF PASS, with `--record` | PASS, 30 checks | `signoff-top-8533` |
-| `ctr_top_8533` setup at SS, hold at FF | not negative | +56.1 ps, +10.7 ps | same |
-| static drop at 1.25 times full load, top / partition / sum | 2.375% / 0.625% / 3% | 1.486% / 0.387% / 1.873% (1.04% and 0.27% at sign-off) | sign-off runs, `targets-8533` |
+| `ctr_top_8533` sign-off | SIGNOFF PASS, with `--record` | **FAIL** on `levels` alone (open: the partition's GDS written again after its runs); 33 checks pass | `signoff-top-8533` |
+| `ctr_top_8533` setup at SS, hold at FF | not negative | +73.5 ps, +10.0 ps | same |
+| static drop at 1.25 times full load, top / partition / sum | 2.375% / 0.625% / 3% | **not judged** (open): the top's run left the partitions out of its power and drop | sign-off runs, `targets-8533` |
 | crosstalk, `ctr_part` setup at SS | not negative | +36.1 ps (+72.1 without coupling) | `crosstalk-8533` |
 | crosstalk, `ctr_part` hold at FF | not negative | **-4.5 ps**, 81 ends (open) | same |
-| crosstalk, `ctr_top` setup at SS | not negative | **-65.8 ps**, 97 stream input ends (open) | same |
-| crosstalk, `ctr_top` hold at FF | not negative | **-38.8 ps**, 80 stream input ends (open) | same |
-| flat setup at SS, hold at FF, functional mode | not negative | +49.4 ps, +9.7 ps | `flat-timing-8533` |
-| global skew, flat over both levels | at most 100 ps | 53.9 ps SS, 39.4 ps FF (22,905 clock pins) | same |
-| idle standard-cell power | at most 15% of full load | 1.02% (0.91 mW of 88.91 mW) | `targets-8533` |
+| crosstalk, `ctr_top` setup at SS | not negative | **-6.0 ps**, 6 stream input ends (open) | same |
+| crosstalk, `ctr_top` hold at FF | not negative | **-4.2 ps**, 45 ends (51 in shift mode; open) | same |
+| flat setup at SS, hold at FF, functional mode | not negative | +72.1 ps, +9.7 ps | `flat-timing-8533` |
+| global skew, flat over both levels | at most 100 ps | 68.8 ps SS, 42.1 ps FF (22,905 clock pins) | same |
+| idle standard-cell power | at most 15% of full load | 1.08% (0.96 mW of 88.49 mW) | `targets-8533` |
 | quarter-load standard-cell power | at most 40% of full load | 37.08% | same |
 | quarter-load memory power | at most 40% of full-load memory power | 28.26% (33.9 against 119.9 mW) | same (estimate) |
-| current per bump at 1.25 times full load | (for integration) | 10.4 mA | same |
+| current per bump at 1.25 times full load | (for integration) | 10.3 mA | same |
 
 ### Grade 7500, 937.5 MHz
 
@@ -73,14 +76,14 @@ Crosstalk).
 | `ctr_part` sign-off | SIGNOFF PASS, with `--record` | PASS, 28 checks | `signoff-part` |
 | `ctr_part` setup at SS, hold at FF | at least +45 ps, not negative | +127.3 ps, +9.7 ps | same |
 | `ctr_top` sign-off | SIGNOFF PASS, with `--record` | PASS, 30 checks | `signoff-top` |
-| `ctr_top` setup at SS, hold at FF | at least +45 ps, not negative | +185.3 ps, +10.7 ps | same |
-| static drop at 1.25 times full load, top / partition / sum | 2.375% / 0.625% / 3% | 1.311% / 0.340% / 1.651% (0.92% and 0.24% at sign-off) | sign-off runs, `targets-7500` |
-| crosstalk, setup at SS, `ctr_part` / `ctr_top` | not negative | +92.9 ps / +68.9 ps | `crosstalk-7500` |
-| crosstalk, hold at FF, `ctr_part` / `ctr_top` | not negative | **-4.5 ps / -38.8 ps** (open) | same |
-| flat setup at SS, hold at FF, functional mode | not negative | +178.6 ps, +9.7 ps | `flat-timing-7500` |
-| standard-cell power at full load, spares included | below 77.76 mW (release 1.0) | **78.21 mW** (open; 78.21 without spares) | `targets-7500` |
-| idle standard-cell power | at most 15% of full load | 1.10% (0.86 mW) | same |
-| quarter-load standard-cell power | at most 40% of full load | 37.13% | same |
+| `ctr_top` setup at SS, hold at FF | at least +45 ps, not negative | +202.7 ps, +10.0 ps | same |
+| static drop at 1.25 times full load, top / partition / sum | 2.375% / 0.625% / 3% | 1.310% / 0.340% / 1.650% (0.92% and 0.24% at sign-off) | sign-off runs, `targets-7500` |
+| crosstalk, setup at SS, `ctr_part` / `ctr_top` | not negative | +92.9 ps / +127.9 ps | `crosstalk-7500` |
+| crosstalk, hold at FF, `ctr_part` / `ctr_top` | not negative | **-4.5 ps / -4.2 ps** (open) | same |
+| flat setup at SS, hold at FF, functional mode | not negative | +201.3 ps, +9.7 ps | `flat-timing-7500` |
+| standard-cell power at full load, spares included | below 77.76 mW (release 1.0) | **77.85 mW** (open; 77.84 without spares) | `targets-7500` |
+| idle standard-cell power | at most 15% of full load | 1.17% (0.91 mW) | same |
+| quarter-load standard-cell power | at most 40% of full load | 37.12% | same |
 | quarter-load memory power | at most 40% of full-load memory power | 28.68% (30.4 against 106.0 mW) | same (estimate) |
 | current per bump at 1.25 times full load | (for integration) | 9.1 mA | same |
 
@@ -91,12 +94,12 @@ Crosstalk).
 | rate on random IDs | at most 7.0 cycles a candidate | 5.36 | sign-off figure `bench_cycles_per_candidate` |
 | latency, last lookup issue to score | at most 24 cycles (28 from the fourth beat) | 21 from the fourth beat | testbench `window`, `reset_core` |
 | die area, `ctr_part` / `ctr_top` | at most 27,150 / 168,940 um^2 | 27,148.9 / 168,937.9 um^2 | sign-off goals |
-| registers on port paths from their level's mean arrival | at most 46.9 ps, SS and FF | 21.7 ps top (FF), 12.5 ps partition (SS) | `flat-timing` |
+| registers on port paths from their level's mean arrival | at most 46.9 ps, SS and FF | 18.5 ps top (FF), 12.5 ps partition (SS) | `flat-timing` |
 | memory clock pins from their partner registers' mean | at most 16 ps | 15.1 ps at worst (bank 3 of `u_part1`, FF); 13.5 ps at SS | `flat-timing` |
-| placed cells, whole block, spares included | at most 145,000 | 144,393 (143,013 without spares) | `cell-counts` |
+| placed cells, whole block, spares included | at most 145,000 | 144,615 (143,235 without spares) | `cell-counts` |
 | every register within 50 um of a spare group | at most 50 um | 39.4 um partition, 34.5 um top (9 and 24 groups) | `floorplan-rules` |
 | flops behind clock gates | at least 95% | 98.83% with spares, 99.61% without | `targets-8533` |
-| SLVT share | at most 25% of instances | 15.42% (22,263 of 144,393) | same |
+| SLVT share | at most 25% of instances | 15.81% (22,864 of 144,615) | same |
 | macros enabled in idle cycles, banks enabled without a read | none | none | same |
 | memory clock edges, power windows and every testbench run | equal to accesses | equal | `targets`, `clock-checks` (seen failing by `clock-checks-faults`) |
 | synchronizers beside their launching register or pin | a few um | 1.2 to 3.6 um | top placement stage |
@@ -104,28 +107,28 @@ Crosstalk).
 | final partition against its RTL, spares in | equivalent | equivalent | `equiv-final-part` |
 | no control output unknown after reset | none | none, RTL and final netlists | `reset-xcheck`, `reset-xcheck-netlist` |
 | memory test on the final netlist | passes | passes | sign-off `gatesim` (`+test=bist`, `+test=bist_fault`) |
-| timing views against the netlists | within 10 ps | within 8.0 ps, 579 ports, 6 views | `timing-views-check` |
-| hand-off set read by the kit alone | HANDOFF-CHECK PASS | PASS, 32 files, tree clean at `8ffa569` | `make handoff-check` |
+| timing views against the netlists | within 10 ps | within 6.1 ps, 579 ports, 6 views | `timing-views-check` |
+| hand-off set read by the kit alone | HANDOFF-CHECK PASS | not run for release 1.6 (release 1.5: PASS at `8ffa569`) | `make handoff-check` |
 
 ### Placed size
 
 The plan estimated about 125,000 placed cells; the limit is 145,000. The
-final layouts hold 144,393 (`make cell-counts`, from the final DEF files;
+final layouts hold 144,615 (`make cell-counts`, from the final DEF files;
 synthesis counts from the sign-off figure `synth_cells`).
 
 | cells | `ctr_part` | `ctr_top` own | whole block |
 |---|---|---|---|
 | synthesis | 21,661 | 29,837 | 116,481 |
-| logic after layout | 21,825 | 29,864 | 117,164 |
+| logic after layout | 21,825 | 29,840 | 117,140 |
 | spares | 207 | 552 | 1,380 |
-| port buffers | 433 | 449 | 2,181 |
-| repair buffers | 1,422 | 5,515 | 11,203 |
-| hold buffers before the ECO stage | 789 | 3,230 | 6,386 |
-| ECO hold cells | 319 | 1,024 | 2,300 |
-| clock tree | 325 | 2,479 | 3,779 |
-| **placed cells** | **25,320** | **43,113** | **144,393** |
+| port buffers | 433 | 448 | 2,180 |
+| repair buffers | 1,422 | 5,328 | 11,016 |
+| hold buffers before the ECO stage | 789 | 3,437 | 6,593 |
+| ECO hold cells | 319 | 1,524 | 2,800 |
+| clock tree | 325 | 2,206 | 3,506 |
+| **placed cells** | **25,320** | **43,335** | **144,615** |
 | taps | 4,700 | 9,080 | 27,880 |
-| fill | 374,956 | 1,535,473 | 3,035,297 |
+| fill | 374,956 | 1,536,032 | 3,035,856 |
 | memories | 8 | 8 | 40 |
 
 The whole block counts the top once and the partition four times. Placed
@@ -134,6 +137,78 @@ cells are logic, spares, buffers and the clock tree, as the sign-off figure
 clock tree counts every cell that the clock stage names `clk_`, the
 hand-placed trunk and the delay cells included. `make buffer-classes` sorts
 the hold and repair buffers by the path they serve.
+
+## Release 1.6
+
+Release 1.6 lays out the top again from its placement; the function, the
+synthesis netlists, the partition's layout and the top's placement are
+release 1.5's (runs/2026-12-24-release-1.6.rst). Release 1.5's layout was
+worse than release 1.4's on the top's crosstalk and the 7500 grade's power,
+and its rows in `signoff/pending` had been moved to the worse figures; the
+rows went back to release 1.4's figures first, and the project's crosstalk
+and power steps then failed on release 1.5's results.
+
+Causes found and mended:
+
+- The routing stage's table hold repair had turned 283 of the stream input
+  ports' buffers into delay cells, which drove the 70 um from the spine's
+  edge to the capture registers, and the ECO put 270 delay cells at the far
+  end of the ports' wires over the partition, where the edge is slow. With
+  coupling the same paths missed hold at FF and setup at SS. The hold
+  repairs now leave the port buffers as they are and pad beside the
+  registers; the ECO puts no delay on a port's wire, sizes up a weak driver
+  of a still failing end, and tries every input along its path.
+- The ECO's later rounds lost every new hold cell that took a number left
+  by a cell trimmed in the same round: the 153 cells "without a site" of
+  release 1.5 (60 in release 1.4). The rounds now name their cells after
+  placement.
+- The clock stage's target, the arrival that 97% of the spine's registers
+  met, had risen 11 ps into a tail of 18 clock gates with spread registers,
+  and every other gate and leaf was delayed to it. The target is now the 95%
+  arrival. The top's clock tree has 2,206 cells (2,479) and takes 0.35 mW
+  less at the 7500 grade's full load on the flow's extraction
+  (`make power-by-kind`); the RTL repair's 583 cells keep their 0.18 mW.
+
+Against release 1.5 (and 1.4), on the sign-off extraction: the top's hold
+with coupling is -4.2 ps at 45 ends (-38.8 ps at 80; -28.5 ps at 118), now
+at internal ends that the ECO met at zero margin on the flow's extraction,
+with the stream input paths met; setup with coupling at the 8533 grade is
+-6.0 ps at 6 stream input ends (-65.8 ps at 97; -71.3 ps at 57); full-load
+standard-cell power at the 7500 grade is 77.85 mW (78.21; 77.93). Setup
+at SS on the tables rose to +73.5 ps at the 8533 grade (+56.1 ps).
+
+Open, with the reason (rows in `signoff/pending`):
+
+- `ctr_top_8533` is not signed off. Its run passed 33 checks and failed
+  `levels`: the make call that followed the partition's rebuild wrote the
+  partition's GDS again, with new dates and the same geometry (KLayout's
+  layout compare), after the partition's runs had judged it, so the top's
+  run found no partition run on its GDS and counted the partitions'
+  power as their Liberty's (none): its power and drop figures are not the
+  block's. `signoff run --only levels` on the GDS that the partition's runs
+  judged passes; a whole second run had not finished for this record.
+  The 7500 grade's top run read that GDS and passed.
+- Crosstalk on the sign-off extraction: hold at FF -4.5 ps at 81 partition
+  ends (release 1.4's partition) and -4.2 ps at 45 top ends (51 in shift
+  mode); setup at SS -6.0 ps at 6 of the top's stream input ends at the 8533
+  grade, at port buffers that take the slow edge at the end of their wire.
+- Full-load standard-cell power at the 7500 grade: 77.85 mW against the
+  cap of 77.76 mW.
+- The static drop at the 8533 grade was not judged (see above); at the 7500
+  grade it passes.
+- The memory clock pins pass with 0.9 ps to spare (15.1 ps at FF, in a
+  partition), as in release 1.5.
+- `make handoff` and `make handoff-check` were not run for release 1.6; the
+  layouts were built in the working copy's build folder, not from a clean
+  checkout; several sign-off steps were run by hand with `make signoff`'s
+  targets, as the record lists.
+- Carried over from release 1.4: no glitch analysis; the carry chain of the
+  sums of eight squares; typical-only memory views; the partial DRC deck;
+  flat shift timing with `test_mode` free; no metal fill; estimated antenna
+  areas; the same parasitics at SS, TT and FF; the clock gate checks as
+  make targets; mutant survivors (the top's run names survivor 10, the
+  partition's 16 and 19); the testbench's memory test cases are directed,
+  with no random traffic around a request, and do not check `STATUS` bit 1.
 
 ## Release 1.5
 
@@ -168,33 +243,8 @@ and the rows that listed 23.5 ps were taken out. The top's setup at SS fell
 from +67.4 ps to +56.1 ps at the 8533 grade, and it holds 982 more placed
 cells (575 more from synthesis).
 
-Open, with the reason (rows in `signoff/pending`):
-
-- Crosstalk on the sign-off extraction: hold at FF -4.5 ps at 81 partition
-  ends (release 1.4's partition, met at zero margin on the flow's
-  extraction), and -38.8 ps at 80 top ends on the stream input paths
-  (`s_axis_tdata`, `s_axis_tuser` into `u_ingress`), 10.3 ps worse than
-  release 1.4's; setup at SS -65.8 ps at 97 stream input ends at the 8533
-  grade. The ingress registers and their hold cells fill the strip behind
-  the ports: the new layout's ECO stage took out 153 hold cells for want of
-  a site, and those it places slow the same paths' setup with coupling.
-  Three cures at the ports were tried in release 1.4.
-- Full-load standard-cell power at the 7500 grade: 78.21 mW against 77.76
-  mW (77.93 mW in release 1.4). The top's new layout holds 982 more placed
-  cells; the rise was not traced cell by cell.
-- The memory clock pins pass with 0.9 ps to spare; the top's clock stage
-  aims at its estimate and was not changed.
-- The layouts were built in the working copy's build folder at `23aa9c5`,
-  which started empty, and the sign-off steps after the two top runs were
-  run by hand with `make signoff`'s targets; no clean checkout was built
-  for this record.
-- Carried over from release 1.4: no glitch analysis; the carry chain of the
-  sums of eight squares; typical-only memory views; the partial DRC deck;
-  flat shift timing with `test_mode` free; no metal fill; estimated antenna
-  areas; the same parasitics at SS, TT and FF; the clock gate checks as
-  make targets; mutant survivors (the top's run names survivor 10, the
-  partition's 16 and 19); the testbench's memory test cases are directed,
-  with no random traffic around a request, and do not check `STATUS` bit 1.
+Release 1.5's open items and figures are in its record; release 1.6
+below states what is open now.
 
 ## Release 1.4
 
