@@ -235,9 +235,13 @@ and counted each partition's power as its Liberty's, which states none:
 its power figure is 27.83 mW, against 160.62 mW in the 7500 grade's run,
 and its drop 0.58%. The earlier file was put back before the 7500 grade's
 run reached its power check, which then counted the partitions' runs. The
-figures of the 8533 grade's drop are therefore not judged, and a whole
-second run of ``ctr_top_8533`` on the judged GDS was started beside the
-later steps and had not finished for this record.
+second whole run of ``ctr_top_8533`` (``--record``, its own ``--out``,
+``-j 6``) on the judged GDS gave ``SIGNOFF PASS ctr_top_8533: 30 passed``
+in 4,693 s, setup +73.5 ps and hold +10.0 ps, power 181.95 mW. The 8533
+grade's power figures, made again from that run's report (``make
+targets-figures TARGET_TOP_REPORT=...``), pass the drop: 1.485% top,
+0.387% partition, 1.873% in sum at 1.25 times full load (1.04% and 0.27% at
+sign-off).
 
 The crosstalk steps held the top's misses by release 1.4's rows; the rows
 now hold this run's figures: hold at FF -4.2 ps at 45 ends (51 in shift
@@ -264,7 +268,7 @@ Figures
      - release 1.6
      - release 1.5
    * - ``ctr_top_8533`` setup at SS, hold at FF
-     - +73.5 ps, +10.0 ps (run failed ``levels``)
+     - +73.5 ps, +10.0 ps (second run; the first failed ``levels``)
      - +56.1 ps, +10.7 ps
    * - ``ctr_top`` setup at SS, hold at FF, drop at sign-off
      - +202.7 ps, +10.0 ps, 0.92%
@@ -318,12 +322,8 @@ passed 13 of 13 steps in 585 s.
 Not run or not checked
 ----------------------
 
-- ``ctr_top_8533``'s second whole run had not finished; the 8533 grade's
-  static drop was not judged.
-- ``runs/signoff.csv`` holds what the runs with ``--record`` wrote: the
-  ``ctr_top_8533`` rows come from the run that failed ``levels``, so its
-  ``power_mw`` of 27.83 mW leaves the partitions out and is not the block's
-  figure.
+- ``runs/signoff.csv`` holds what the runs with ``--record`` wrote; the
+  ``ctr_top_8533`` rows are the second run's.
 - ``make handoff``, ``make handoff-check`` and ``make handoff-faults`` were
   not run for this release.
 - No build from a clean checkout; the layouts are those of the working

@@ -161,3 +161,4 @@ release-1.6,ctr_part,crosstalk c2,92.9,0,-4.5,,,27149,5757ec3,7500
 release-1.6,ctr_top,crosstalk c2,127.9,0,-4.2,,,168938,5757ec3,7500
 release-1.6,ctr_top,flat timing,72.1,,9.7,,,168938,5757ec3,8533
 release-1.6,ctr_top,flat timing,201.3,,9.7,,,168938,5757ec3,7500
+release-1.6-run2,ctr_top,sign-off,73.5,0,10.0,,0,168938,5757ec3,8533

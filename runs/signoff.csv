@@ -72,7 +72,7 @@ ctr_top_8533,exceptions,10
 ctr_top_8533,hold_slack_ns,0.009985
 ctr_top_8533,max_delays_ns,2.9375
 ctr_top_8533,period_ns,0.9375
-ctr_top_8533,power_mw,27.8329
+ctr_top_8533,power_mw,181.954
 ctr_top_8533,setup_slack_ns,0.073537
 ctr_top_8533,synth_cells,29837
 ctr_top_8533,timed_endpoints,39096

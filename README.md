@@ -21,13 +21,11 @@ grade and `ctr_part_8533` and `ctr_top_8533` for the 8533 grade.
 again, so that the stream inputs' crosstalk and the 7500 grade's power come
 back below release 1.4's figures (commit `5757ec3`; record
 runs/2026-12-24-release-1.6.rst). The function, the synthesis netlists and
-the partition's layout are release 1.5's. On these layouts `ctr_part`,
-`ctr_part_8533` and `ctr_top` give `SIGNOFF PASS` with `--record`.
-`ctr_top_8533` is not signed off: its run passed every check but `levels`,
-because the partition's GDS had been written again, with new dates and the
-same geometry, after the partition's runs; its power and drop then left the
-partitions out. A second run on the GDS that the partition's runs judged is
-listed as open. Not met, and listed in `signoff/pending` with their
+the partition's layout are release 1.5's. On these layouts all four sign-off configurations, `ctr_part`,
+`ctr_part_8533`, `ctr_top` and `ctr_top_8533`, give `SIGNOFF PASS` with
+`--record` (`ctr_top_8533` on its second run; its first failed `levels` on
+a partition GDS written again with new dates after the partition's runs).
+Not met, and listed in `signoff/pending` with their
 figures: hold with crosstalk at both levels (-4.5 ps partition, -4.2 ps
 top), setup with crosstalk on six of the top's stream input ends at the
 8533 grade (-6.0 ps), and the 7500 grade's full-load standard-cell power
@@ -55,9 +53,9 @@ Crosstalk).
 |---|---|---|---|
 | `ctr_part_8533` sign-off | SIGNOFF PASS, with `--record` | PASS, 28 checks | `signoff-part-8533` |
 | `ctr_part_8533` setup at SS, hold at FF | not negative | +72.1 ps, +9.7 ps | same |
-| `ctr_top_8533` sign-off | SIGNOFF PASS, with `--record` | **FAIL** on `levels` alone (open: the partition's GDS written again after its runs); 33 checks pass | `signoff-top-8533` |
+| `ctr_top_8533` sign-off | SIGNOFF PASS, with `--record` | PASS, 30 checks (second run) | `signoff-top-8533` |
 | `ctr_top_8533` setup at SS, hold at FF | not negative | +73.5 ps, +10.0 ps | same |
-| static drop at 1.25 times full load, top / partition / sum | 2.375% / 0.625% / 3% | **not judged** (open): the top's run left the partitions out of its power and drop | sign-off runs, `targets-8533` |
+| static drop at 1.25 times full load, top / partition / sum | 2.375% / 0.625% / 3% | 1.485% / 0.387% / 1.873% (1.04% and 0.27% at sign-off) | sign-off runs, `targets-8533` figures |
 | crosstalk, `ctr_part` setup at SS | not negative | +36.1 ps (+72.1 without coupling) | `crosstalk-8533` |
 | crosstalk, `ctr_part` hold at FF | not negative | **-4.5 ps**, 81 ends (open) | same |
 | crosstalk, `ctr_top` setup at SS | not negative | **-6.0 ps**, 6 stream input ends (open) | same |
@@ -179,23 +177,17 @@ at SS on the tables rose to +73.5 ps at the 8533 grade (+56.1 ps).
 
 Open, with the reason (rows in `signoff/pending`):
 
-- `ctr_top_8533` is not signed off. Its run passed 33 checks and failed
-  `levels`: the make call that followed the partition's rebuild wrote the
-  partition's GDS again, with new dates and the same geometry (KLayout's
-  layout compare), after the partition's runs had judged it, so the top's
-  run found no partition run on its GDS and counted the partitions'
-  power as their Liberty's (none): its power and drop figures are not the
-  block's. `signoff run --only levels` on the GDS that the partition's runs
-  judged passes; a whole second run had not finished for this record.
-  The 7500 grade's top run read that GDS and passed.
+- `ctr_top_8533` signed off on a second run. The first passed 33 checks
+  and failed `levels`: a make call wrote the partition's GDS again, with
+  new dates and the same geometry, after the partition's runs had judged
+  it, and the run counted no power for the partitions. The judged GDS was
+  put back, and the second run passed.
 - Crosstalk on the sign-off extraction: hold at FF -4.5 ps at 81 partition
   ends (release 1.4's partition) and -4.2 ps at 45 top ends (51 in shift
   mode); setup at SS -6.0 ps at 6 of the top's stream input ends at the 8533
   grade, at port buffers that take the slow edge at the end of their wire.
 - Full-load standard-cell power at the 7500 grade: 77.85 mW against the
   cap of 77.76 mW.
-- The static drop at the 8533 grade was not judged (see above); at the 7500
-  grade it passes.
 - The memory clock pins pass with 0.9 ps to spare (15.1 ps at FF, in a
   partition), as in release 1.5.
 - `make handoff` and `make handoff-check` were not run for release 1.6; the
